@@ -1,0 +1,533 @@
+Tramore-MOCO specification
+==========================
+
+Tramore-MOCO is the motion corrector of the miniscope trace-extraction chip.
+It registers every raw 256x256 frame against a stored 128x128 template in 49
+patches, turns the 49 patch shifts into a smooth shift field and resamples the
+frame through that field, so that the trace extractor behind it sees a frame
+that is aligned with the template. It is one flat block (top module and
+sign-off level ``moco``) in IHP SG13G2, clocked by ``clk`` at 103 MHz, with
+eight of the kit's single-port SRAMs.
+
+This document is the specification. The ports, packets and records are
+tabulated in the interface specification (Tramore-MOCO interface), and the
+faults found in the plan with their tests are in the design review table
+(Tramore-MOCO design review).
+
+Overview
+--------
+
+A frame arrives on the ``pix_`` stream, four 8-bit pixels per 32-bit beat, 64
+beats per row and 256 rows. Every row is written into the row buffer and, in
+pairs, averaged 2x2 into the band buffer. Each band of 32 raw rows (16 binned
+rows) with its 32 rows above forms a patch band of 64 raw rows, which holds
+seven patches of 64x64 raw pixels at a stride of 32 pixels. Once the last row
+of a patch band is binned, the correlator compares each mean-removed 32x32
+binned patch with the binned template over all 169 shifts of up to 6 binned
+pixels each way. The peak unit picks the best shift of each patch and refines
+it to 1/8 binned pixel. The shift-field unit fills, clamps and smooths the
+seven shift pairs of the band against their neighbours, sends them as records
+and interpolates them for every output pixel. The warp reads the 2x2 source
+neighbourhood of each output pixel from the row buffer and resamples it
+bilinearly onto the ``out_`` stream.
+
+.. table:: Units
+
+   ======================  ==============================================  =====================
+   unit                    function                                        storage
+   ======================  ==============================================  =====================
+   input (``u_input``)     port register, packet decoder, frame and row     configuration
+                           rules, flow control                              registers
+   binning (``u_binning``) 2x2 average, band-buffer writes, patch means     pair-sum line
+   correlator              ``LANES`` lanes over the band and template       B0, B1, T0, T1
+   (``u_correlator``)      buffers
+   peak (``u_peak``)       best shift and parabolic refinement              one row of scores
+   shift field             fill, clamp, smooth, records, interpolation      three band slots
+   (``u_field``)
+   warp (``u_warp``)       row-buffer writes, gather, bilinear resampling   RB0 to RB3
+   output (``u_output``)   two-entry skid buffer                            
+   record (``u_record``)   asynchronous FIFO and ``rec_`` port              16 x 32-bit FIFO
+   ======================  ==============================================  =====================
+
+Coordinates and number formats
+------------------------------
+
+Raw pixels are addressed as (y, x), row y from 0 (top, first received) to 255
+and column x from 0 (left) to 255. Byte i of a beat (bits 8i+7 to 8i) is pixel
+x = 4c + i of beat c, so ``pix_data[7:0]`` is the leftmost pixel. Every 64-bit
+memory word holds eight pixels, byte i being pixel 8w + i of word w, built from
+beats 2w (low half) and 2w + 1 (high half).
+
+Binned pixels are addressed as (v, u) with 0 <= v, u <= 127:
+
+  bin(v, u) = (p(2v, 2u) + p(2v, 2u+1) + p(2v+1, 2u) + p(2v+1, 2u+1) + 2) >> 2
+
+so the average is rounded half up. The template T(v, u) is binned-sized and is
+loaded as a packet.
+
+A shift (dy, dx) is the displacement of the frame's content relative to the
+template: a frame for which p(y, x) = q(y - dy, x - dx) for a full-size image q
+whose binning is the template gives the shift (dy, dx). Shifts are carried in
+three units:
+
+.. table:: Shift units
+
+   =============================  ============================  ================
+   quantity                       unit                          range
+   =============================  ============================  ================
+   correlator shift (dy, dx)      binned pixel, integer         -6 to 6
+   patch shift and field value V  1/8 binned pixel (1/4 raw)    -55 to 55, 7 bits
+   interpolated field F           1/16 raw pixel                -220 to 220, 9 bits
+   =============================  ============================  ================
+
+Every right shift ``>>`` in this document is arithmetic (a floor), so
+``(a + 2^(n-1)) >> n`` rounds half up, also for negative a.
+
+Frames and rows
+---------------
+
+A frame is 256 rows of 64 beats. ``pix_sof`` marks its first beat, ``pix_eol``
+the last beat of every row, and ``pix_pkt`` is low on all of them. A row always
+ends with its 64th beat. A ``pix_eol`` on another beat, or a missing one on the
+64th, is a framing error and changes nothing else.
+
+A frame that ends early, because a ``pix_sof`` (of a frame or of a packet)
+arrives before its row 256 is complete, is completed as if its last complete
+row L had been repeated up to row 255. The partial row, if any, is discarded.
+The warp reads row min(r, L) for every source row r, and the binning unit
+generates the missing binned rows itself (each equal to the binning of row L
+with itself) at full speed, so that all seven bands register and every output
+frame has 256 rows. The completion is a framing error. A frame with no
+complete row is not a frame: it produces nothing and is also a framing error.
+Beats after row 255 and before the next ``pix_sof`` are dropped and are a
+framing error.
+
+After a ``rst_n`` reset, every beat is accepted and dropped up to the next beat
+with ``pix_sof`` high, which starts a frame or a packet.
+
+Frames are numbered from 0 after reset (7 bits, wrapping), in the order of
+their first beats.
+
+Packets
+-------
+
+A packet starts with a header beat that has ``pix_sof`` and ``pix_pkt`` high,
+and its payload beats have ``pix_pkt`` high and ``pix_sof`` low. The last
+payload beat has ``pix_eol`` high. The header holds the type in bits 31 to 24
+and the payload length in beats in bits 15 to 0. Bits 23 to 16 are reserved
+and must be zero.
+
+.. table:: Packet types
+
+   ======  ===========  ==============  =======================================
+   type    name         payload beats   effect
+   ======  ===========  ==============  =======================================
+   0x01    CONFIG       1               new settings, used from the next frame
+   0x02    TEMPLATE     4096            new template, used from the next frame
+   ======  ===========  ==============  =======================================
+
+A packet is malformed if its type is unknown, its length is not the one of its
+type, bits 23 to 16 are not zero, ``pix_eol`` is not high exactly on its last
+payload beat, or a beat with ``pix_sof`` high or ``pix_pkt`` low arrives
+before its last payload beat. A malformed packet has no effect, except that a
+malformed template packet leaves no template loaded. The beats that follow a
+malformed packet are dropped up to the next ``pix_sof``. A beat that starts a
+packet ends a frame in progress early (see Frames and rows).
+
+The template packet carries T(v, u) in raster order, four binned pixels a beat
+(beat n holds row n >> 5 and columns 4(n & 31) to 4(n & 31) + 3). The first
+header beat of a template packet is accepted, and the block then holds
+``pix_ready`` low until the correlator has finished every band of every frame
+received before it (up to about 128,000 cycles after the last row at
+100 frames/s, see the interface specification). The new template is used for
+every frame that starts after the packet. Until a template has been loaded
+after reset, and after a malformed template packet, every patch is invalid
+and every shift is zero, so that the output equals the input.
+
+The configuration word is:
+
+.. table:: Configuration word
+
+   ======  ===============  =======  ==============================================
+   bits    field            reset    meaning
+   ======  ===============  =======  ==============================================
+   0       smooth_en        1        horizontal smoothing of the band's shifts
+   1       record_en        1        shift records are sent
+   7:2     max_shift        48       clamp in 1/8 binned pixel; above 55 acts as 55
+   31:8    score_threshold  0        a patch whose best score is not above it is
+                                     invalid
+   ======  ===============  =======  ==============================================
+
+A configuration packet is never held off. Its word goes into a pending
+register, which is copied into the frame's settings when the first beat of
+the next frame is accepted. The peak unit and the shift-field unit take the
+frame's settings when they start band 0 of that frame, so every band of a
+frame uses one configuration.
+
+Registration
+------------
+
+Patch (k, j), with band k and column j from 0 to 6, covers raw rows 32k to
+32k + 63 and raw columns 32j to 32j + 63, so binned rows 16k to 16k + 31 and
+binned columns 16j to 16j + 31. Its mean is
+
+  m(k, j) = (S + 512) >> 10, with S the sum of its 1024 binned pixels,
+
+and its mean-removed pixel is P(y, x) = bin(16k + y, 16j + x) - m(k, j), from
+-255 to 255, for 0 <= y, x <= 31. The score of shift (dy, dx) is
+
+  C(dy, dx) = sum over y, x of P(y, x) * T(c(16k + y - dy), c(16j + x - dx))
+
+where c clamps to 0..127. It is a 27-bit signed number. The shifts are
+numbered s = 13(dy + 6) + (dx + 6) from 0 to 168.
+
+The best shift (dy*, dx*) has the highest score. Between equal scores the one
+with the smaller dx^2 + dy^2 wins, and then the smaller s, so that a flat patch
+(all scores 0) gives (0, 0). The patch is valid if its best score is above
+score_threshold, compared as signed numbers.
+
+Refinement in x uses c0 = C(dy*, dx* - 1), c1 = C(dy*, dx*) and
+c2 = C(dy*, dx* + 1). With a = c2 - c0 and D = 2 c1 - c0 - c2, the fraction is
+
+  q = sign(a) * (the number of k in 0..3 with 8|a| >= (2k + 1) D)
+
+if D > 0 and |dx*| < 6, and q = 0 otherwise. This is round(4a / D) with halves
+away from zero, the parabola's vertex in 1/8 binned pixel. Refinement in y is
+the same along dy. The patch shift is dx8 = 8 dx* + qx and dy8 = 8 dy* + qy,
+each from -52 to 52. An invalid patch keeps its computed values, which are
+then replaced by the shift-field unit.
+
+Shift field
+-----------
+
+Each band's seven pairs are processed when the band's last patch arrives,
+each component on its own, with U_j the final value of column j in band k - 1
+of the same frame:
+
+1. Fill. A valid patch keeps its value f_j = dx8 (or dy8). An invalid patch
+   takes (a + b + 1) >> 1 if both its left and right neighbours a, b are valid,
+   the one valid neighbour if there is one, else U_j if k > 0, else 0.
+   Neighbours outside 0..6 count as invalid, and only measured values count
+   as neighbours.
+2. Clamp to -M..M, with M = min(max_shift, 55).
+3. Smooth, if smooth_en: h_j = (c_(j-1) + 2 c_j + c_(j+1) + 2) >> 2, where the
+   missing neighbours at j = 0 and j = 6 are replaced by c_j itself.
+4. Limit against the band above (k > 0): u_j = clamp(h_j, U_j - 16, U_j + 16).
+5. Limit along the band, from left to right: g_0 = u_0 and
+   g_j = clamp(u_j, g_(j-1) - 16, g_(j-1) + 16).
+
+The final values V_j = g_j then differ from every neighbour by at most
+16 (2 binned pixels), which is the gradient limit that the row buffer is
+sized for, and lie within -M..M.
+
+The field at output pixel (y, x) is interpolated bilinearly between the patch
+centres, which lie at raw coordinate 32j + 32 (and 32k + 32):
+
+  X = clamp(x - 32, 0, 192), j0 = min(X >> 5, 6), j1 = min(j0 + 1, 6), tx = X - 32 j0
+
+and the same for y with k0, k1 and ty. With the values V in 1/4 raw pixel,
+
+  A = (32 - tx)(32 - ty) V(k0, j0) + tx (32 - ty) V(k0, j1)
+      + (32 - tx) ty V(k1, j0) + tx ty V(k1, j1)
+  F = (A + 128) >> 8
+
+gives the field F in 1/16 raw pixel, separately for x (Fx, from dx8) and y
+(Fy, from dy8). Rows 0 to 32 use band 0 alone, and an output row y needs band
+k1 if ty > 0 and band k0 otherwise.
+
+Warp
+----
+
+Output pixel (y, x) samples the frame at (y + Fy/16, x + Fx/16):
+
+  sy = 16y + Fy, iy = sy >> 4, ay = sy & 15 (and sx, ix, ax alike)
+
+  out = ((16 - ax)(16 - ay) p(iy, ix) + ax (16 - ay) p(iy, ix + 1)
+         + (16 - ax) ay p(iy + 1, ix) + ax ay p(iy + 1, ix + 1) + 128) >> 8
+
+where p(r, c) reads row min(clamp(r, 0, 255), L) and column clamp(c, 0, 255).
+The weights run from 0 to 16, so a zero field gives out = p(y, x) exactly.
+
+The output stream has the input's format: ``out_sof`` on the first beat of
+row 0 and ``out_eol`` on the last beat of every row. Every frame gives exactly
+256 rows.
+
+Records
+-------
+
+When a band's values are final, the shift-field unit sends 14 records, dx then
+dy of patches 0 to 6, if the frame's record_en is set. The last has
+``rec_last`` high. The word layout is in the interface specification. Records
+pass through a 16-entry asynchronous FIFO to ``rec_clk``. When the FIFO is
+full, or while the ``rec_clk`` side is in reset, a record is dropped and
+counted, and the count (saturating at 255) goes out in bits 31 to 24 of the
+next record that is delivered. ``rec_ready`` never stalls the pixel path.
+
+Schedules
+---------
+
+Band registration
+~~~~~~~~~~~~~~~~~
+
+Band k of a frame becomes ready when binned row 16k + 31 has been written. The
+correlator takes ready bands in order and starts one only when the shift-field
+unit has a free slot. A band runs its seven patches in order, and each patch
+runs ceil(169 / LANES) batches. A batch gives each lane one shift, the lanes
+taking ``LANES`` consecutive shifts in raster order, and runs over the 1024
+patch pixels in raster order, one pixel a cycle, broadcast to every lane.
+Batches run back to back. At the end of a batch the accumulators are copied
+into score registers, which are read out serially to the peak unit while the
+next batch runs. A band therefore takes 7 x ceil(169 / LANES) x 1024 cycles
+plus a small overhead:
+
+.. table:: Band registration time
+
+   =======  =================  ===============
+   LANES    batches a patch    cycles a band
+   =======  =================  ===============
+   12       15                 107,520
+   13       13                 93,184
+   16       11                 78,848
+   24       8                  57,344
+   =======  =================  ===============
+
+Every value is below the band period at 100 frames/s, 1,030,000 / 8 =
+128,750 cycles, and the specification's limit of 128,000. A band whose frame
+has no template streams 169 zero scores a patch instead, in 1,183 cycles a
+band.
+
+Template feed
+~~~~~~~~~~~~~
+
+A batch spans up to three template rows (one when ``LANES`` is 13). For each,
+a window of 13 template pixels slides one pixel a cycle along the row, and
+each lane picks its pixel from one window by a select that is fixed for the
+batch. A patch row needs 44 template pixels (binned columns 16j - 6 to
+16j + 37, clamped), six words in 32 cycles. Two of the three rows can sit in
+the same macro (T0 holds even rows, T1 odd rows), so each window has a
+three-word prefetch and loads the first words of the next patch row during the
+last cycles of the current one. A patch-row turn costs no cycle.
+
+Row buffer
+~~~~~~~~~~
+
+Output rows between band centres need two bands, so output row y starts when
+band k1 (or k0) is final, which is at input row 32k + 95 plus the registration
+time. Its sources lie within 14 rows either way. The row buffer holds 128 raw
+rows, circular, with frame row r in slot r mod 128, so the input may run up
+to 128 rows ahead of the oldest row that the warp can still read.
+
+Each bank is one single-port macro:
+
+  bank = {r[0], r[1] xor w[0]}, address = {r[6:1], w[4:1]}
+
+for row r and word w (0 to 31). Two consecutive words of a row, and the same
+word of rows r, r + 1 and r + 2, always lie in different banks. Input words
+alternate between the two banks of their row, one write every four cycles on
+each.
+
+Row-buffer fetch arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The warp keeps a window of up to three words for each source row in use and
+decides its fetches two beats ahead of use, from the field of those beats.
+Each bank serves the fetch needed soonest, and fetches go before writes.
+Input words wait in a four-entry write queue for a cycle in which their bank
+has no fetch. If the queue is full when a word arrives, the oldest write goes
+first and the warp stalls one cycle. Note that this is the only case in which
+the warp stalls while ``out_ready`` is high.
+
+Gather pipeline
+~~~~~~~~~~~~~~~
+
+Read address (cycle 0), SRAM access (1), capture in a register at the macro
+(2), byte select from the row windows (3), the four weighted products (4),
+sum, rounding and the output register (5). The earliest fetch for a beat is
+issued two cycles ahead of its address stage, so no data take more than seven
+cycles from read address to output register.
+
+Flow control
+~~~~~~~~~~~~
+
+``pix_ready`` is a register. It falls only between rows and packets, and a
+row or packet whose first beat is taken is taken at one beat a cycle. The
+first beat of a row r of frame F is taken only when:
+
+* the row buffer slot is free: r + 256 F - 128 is below the oldest row that
+  the warp can still read, which is the global index of
+  min(max(y - 15, 0), L) in the frame of the output row y that the warp is on,
+  and
+* for an odd row, the band buffer slot is free: binned row 128 F + (r >> 1) - 64
+  is below the first binned row of the oldest band that the correlator has not
+  finished.
+
+The header beat of a template packet is taken, and its payload only once the
+correlator has finished every band received before it. Configuration packets
+and dropped beats are never held off. The completion of a short frame is
+generated under the band-buffer rule alone, before the beat that ended the
+frame is processed.
+
+The shift-field unit has three band slots. A band starts in the correlator
+only when a slot is free, and a slot is freed once the field stream has passed
+the last output row that needs its band (row 32k + 63, or row 255 for band 6).
+Holding ``out_ready`` low therefore stops the correlator, then the binning,
+then ``pix_ready`` between rows, and nothing is overwritten.
+
+Resets and clocks
+-----------------
+
+.. table:: Clocks
+
+   =========  ==========  ========================================
+   clock      period      domain
+   =========  ==========  ========================================
+   clk        9.708 ns    everything except the record port
+   rec_clk    20.0 ns     record FIFO read side and ``rec_`` port
+   =========  ==========  ========================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. In ``test_mode`` both synchronizers are
+bypassed.
+
+A ``rst_n`` reset clears the pixel path: the frame state, the configuration
+(to its reset values) and the template, which is forgotten. While it is
+asserted, and until the synchronizer releases it, ``pix_ready`` and
+``out_valid`` are low. The record FIFO's write side stops. Its read side
+notices the reset through a synchronized status bit, moves its read pointer to
+the stopped write pointer and counts the entries that it skips as dropped. The
+write pointer is reset only by ``rec_rst_n``, so that the read side never sees
+a pointer jump. A record already offered on ``rec_`` stays valid until taken.
+
+A ``rec_rst_n`` reset alone clears the record port and the FIFO (both
+pointers). The unread entries are lost without being counted. While the
+``rec_clk`` side is in reset, the ``clk`` side drops and counts records, and
+the pixel path runs on.
+
+The crossings are the two reset synchronizers, the reset-status synchronizers
+in each direction, and the FIFO's Gray-coded pointers. Each is bounded by a
+``set_max_delay`` of at most 9.7 ns.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test
+enable on ``scan_en``.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, in eight chains: chains 0 to 6 on
+``clk``, balanced within 5%, and chain 7 on ``rec_clk``. In shift mode
+(``scan_en`` and ``test_mode`` high) both clocks run at 25 MHz. Every SRAM is
+disabled while ``scan_en`` is high. No chain starts or ends on a synchronizer
+stage. The scan ports are declared in the RTL, with ``scan_out`` tied low
+until the chains are stitched after the first global placement.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that ties the BIST inputs off, ties
+``A_DLY`` to 1 and drops ``A_MEN`` while ``scan_en`` is high. The wrappers are
+instantiated in the top module under the names below.
+
+.. table:: Memories
+
+   ========  ================================  ================  ======================================
+   instance  macro                             holds             bank and address
+   ========  ================================  ================  ======================================
+   RB0..RB3  RM_IHPSG13_1P_1024x64_c2_bm_bist  raw rows          bank = {r[0], r[1] ^ w[0]},
+                                                                 address = {r[6:1], w[4:1]}
+   T0, T1    RM_IHPSG13_1P_1024x64_c2_bm_bist  template rows     macro = v[0], address = {v[6:1], w[3:0]}
+   B0, B1    RM_IHPSG13_1P_512x64_c2_bm_bist   binned band rows  macro = w[0], address = {b[5:0], w[3:1]}
+   ========  ================================  ================  ======================================
+
+Here b is the binned row modulo 64. The band buffer is written by the binning
+unit and read by the correlator. A write and a read of one macro in the same
+cycle are resolved in favour of the write, and the correlator's two-word
+prefetch absorbs the delay.
+
+Sizing
+------
+
+``LANES`` is a parameter of ``moco`` from 12 to 24, fixed at the first
+synthesis to come nearest 31,000 placed cells. The counts behind the choice
+are in the run records.
+
+Unit interfaces
+---------------
+
+Every signal below is in the ``clk`` domain unless stated. Frame numbers
+inside the block are 2 bits (``frame_id``), enough because no unit is more
+than one frame behind the input. Global row indices are frame_id x 256 + row
+(10 bits, wrapping), and global binned rows frame_id x 128 + binned row
+(9 bits, wrapping).
+
+Input to warp (row-buffer writes and row progress):
+
+.. table:: Input to warp
+
+   ====================  =====  =====================================================
+   signal                bits   meaning
+   ====================  =====  =====================================================
+   wr_valid              1      a pixel beat of a real row, one a cycle at most
+   wr_row                8      frame row r
+   wr_beat               6      beat c in the row
+   wr_data               32     the beat
+   in_frame_id           2      frame being received
+   in_rows_done          9      complete real rows of that frame so far
+   in_closed             1      that frame's input is complete
+   in_last_row           8      L of that frame when closed
+   prev_last_row         8      L of the frame before it
+   ====================  =====  =====================================================
+
+The warp returns ``warp_frame_id`` (2 bits) and ``warp_oldest_row`` (8 bits),
+the oldest row of that frame that it can still read. A real row counts as done
+when its last beat has been handed to the warp. The warp does not start an
+output row until the rows it needs are done and out of its write queue.
+
+Input to binning: the same beat stream (``wr_valid``, ``wr_row``, ``wr_beat``,
+``wr_data``) plus ``complete_valid`` with ``complete_last_row`` (8 bits), a
+request to generate the rest of a short frame. Binning answers
+``complete_busy`` while it does so. It also needs ``bin_frame_id`` (2 bits)
+with each row.
+
+Binning to correlator: band-buffer writes ``bb_wr_valid``, ``bb_wr_row``
+(6 bits, binned row mod 64), ``bb_wr_word`` (4 bits), ``bb_wr_data``
+(64 bits), never refused; and a queue of ready bands, head signals
+``band_valid``, ``band_frame_id`` (2), ``band_index`` (3), ``band_means``
+(7 x 8 bits), ``band_frame_error``, ``band_packet_error``, popped by
+``band_pop``. The flags say that a framing or packet error was seen after the
+previous band became ready and before this one did.
+
+Input to correlator: template writes ``tp_wr_valid``, ``tp_wr_row`` (7),
+``tp_wr_word`` (4), ``tp_wr_data`` (64), and ``template_loaded``, sampled
+by the correlator when it starts band 0 of a frame.
+
+Correlator to input: ``corr_next_binned_row`` (9 bits), the global binned row
+that starts the oldest band not finished by the correlator (or the next band
+to become ready), and so both the band-buffer admission bound and the template
+hold-off test (the correlator has finished everything exactly when it equals
+(``in_frame_id`` + 1) x 128).
+
+Correlator to peak: ``score_valid``, ``score`` (27 bits, signed), ``score_last``
+(shift 168), in shift order, with ``score_patch`` (3), ``score_band`` (3),
+``score_frame_id`` (2) and the band's two error flags on the first score.
+
+Peak to shift field: ``patch_valid``, ``patch_dx8``, ``patch_dy8`` (7 bits
+each, signed), ``patch_measured``, ``patch_column`` (3), ``patch_band`` (3),
+``patch_frame_id`` (2), and the band's error flags.
+
+Shift field to correlator: ``slot_free``. The correlator pulses ``band_start``
+when it starts a band, which reserves the slot.
+
+Shift field to warp: the field stream, one entry an output beat in raster
+order, ``field_valid``/``field_ready``, ``field_x`` and ``field_y`` (4 x 9 bits
+each, pixel i in bits 9i+8 to 9i, signed, 1/16 raw pixel), ``field_row`` (8),
+``field_beat`` (6), ``field_frame_id`` (2).
+
+Shift field to record: ``rec_wr_valid`` with ``rec_wr_data`` (24 bits, record
+bits 23 to 0); the record unit adds the drop count.
+
+Warp to output: ``pixel_valid``/``pixel_ready``, ``pixel_data`` (32),
+``pixel_sof``, ``pixel_eol``.
+
+Frame settings: ``cfg_smooth_en``, ``cfg_record_en``, ``cfg_max_shift`` (6),
+``cfg_score_threshold`` (24), the frame's copy made at the frame's first beat;
+the peak and shift-field units load them when they start band 0.
