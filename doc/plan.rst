@@ -105,8 +105,9 @@ framing error.
 After a ``rst_n`` reset, every beat is accepted and dropped up to the next beat
 with ``pix_sof`` high, which starts a frame or a packet.
 
-Frames are numbered from 0 after reset (7 bits, wrapping), in the order of
-their first beats.
+Frames that give output are numbered from 0 after reset (7 bits, wrapping),
+in the order of their first beats. The shift-field unit keeps this number,
+counting the frames whose band 0 it processes.
 
 Packets
 -------
@@ -523,7 +524,8 @@ each, pixel i in bits 9i+8 to 9i, signed, 1/16 raw pixel), ``field_row`` (8),
 ``field_beat`` (6), ``field_frame_id`` (2).
 
 Shift field to record: ``rec_wr_valid`` with ``rec_wr_data`` (24 bits, record
-bits 23 to 0); the record unit adds the drop count.
+bits 23 to 0) and ``rec_wr_last`` (the band's 14th record). The record unit
+adds the drop count.
 
 Warp to output: ``pixel_valid``/``pixel_ready``, ``pixel_data`` (32),
 ``pixel_sof``, ``pixel_eol``.
