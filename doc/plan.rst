@@ -444,6 +444,86 @@ unit and read by the correlator. A write and a read of one macro in the same
 cycle are resolved in favour of the write, and the correlator's two-word
 prefetch absorbs the delay.
 
+Floorplan
+---------
+
+The die is a rectangle of about 1.5:1, long side east-west, sized at RTL
+freeze for 54% starting utilization. The first estimate is derived from the
+macro area and the expected standard-cell area after scan insertion:
+
+.. table:: Outline estimate
+
+   ==========================================  ================
+   item                                        area
+   ==========================================  ================
+   six 1024x64 macros, 784.48 x 336.46 um      1.584 mm2
+   two 512x64 macros, 784.48 x 191.34 um       0.300 mm2
+   standard cells after scan (estimate)        0.70 mm2
+   core at 54% utilization                     4.8 mm2
+   die at 1.5:1                                2,680 x 1,790 um
+   ==========================================  ================
+
+The macros form two columns of four, with a logic column between them and
+logic regions to the west and east. Every macro has its pins on one long
+edge, and only R0 and MX orientations are used, so that the pins face a
+horizontal channel. From south to north:
+
+.. table:: Floorplan bands
+
+   ====================  ===========  =====================================  ===========
+   band (height)         west column  middle column                          east column
+   ====================  ===========  =====================================  ===========
+   336 um                RB0, MX      warp addressing, field interpolation   RB1, MX
+   warp channel, 220 um  capture registers, row windows, gather and resampling, write queue
+   336 um                RB2, R0      peak unit, shift-field unit            RB3, R0
+   40 um                 blank edges facing each other
+   336 um                T0, MX       template windows                       T1, MX
+   correlator, 310 um    capture registers, lanes along the channel, score registers
+   191 um                B0, R0                                              B1, R0
+   ====================  ===========  =====================================  ===========
+
+The regions are about 500 um wide in the west, 784.5 um for each macro
+column, 380 um in the middle and 200 um in the east. The west region holds
+the input port, the packet decoder and the binning unit next to the mouth of
+the correlator channel, the row-buffer write path next to the mouth of the
+warp channel, and the record FIFO in its north-west corner. The east region
+holds the output port. A 150 um square in the south-east corner is kept free
+for the chip's process monitor, about 80 um clear of RB1.
+
+The pins are placed by edge: ``pix_`` and the clocks and resets in the middle
+of the west edge, ``out_`` on the east edge at the height of the warp channel,
+``rec_`` on the north edge above the west region, and the scan ports on the
+south edge below it. The gather data cross the warp channel from both macro
+columns to the middle, the template feed crosses the correlator channel to
+the middle, and the patch pixel is broadcast from the middle to every lane.
+
+Power grid and layers
+---------------------
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps and
+TopMetal1 straps, which are the block's supply pins. TopMetal2 belongs to the
+chip, which is taken to feed TopMetal1 from TopMetal2 straps about 200 um
+apart, so the drop analysis places its sources at those crossings. The
+static drop must stay within 3% on each rail, which the chip shares out with
+its own grid.
+
+The SRAMs bring their supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) up on
+Metal4. The ``VDD!`` stubs are only 38.8 um long at the pin edge, so the
+Metal5 straps over each macro are placed by query from the macro's
+orientation to cross them. Inside the two channels the Metal5 straps are
+sparse, because the channels' horizontal tracks carry the buses.
+
+Clock tree
+----------
+
+There is one tree for ``clk`` and one for ``rec_clk``, both rooted in the
+middle of the west edge, with the kit's fanout limit of 8 on every net. The
+eight SRAM clock pins hang on an early branch that leads the registers by
+about 0.9 ns at the slow corner (about 0.43 ns at the fast corner). The
+macros' input hold times are large (A_DIN 1.0 ns and A_ADDR 0.85 ns at the
+slow corner), and the lead clears hold at their inputs without delay cells
+while it adds to the read margin.
+
 Sizing
 ------
 
