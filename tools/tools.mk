@@ -1,0 +1,37 @@
+# Tool programs and their options, for the top-level Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis, a Tcl script that reads its settings from the environment
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# place and route, one Tcl script of flow/ a stage
+PNR = $(LAYPNR) -exit
+
+# simulation
+SIMULATE = $(POPPY) sim
+
+# Equivalence of a netlist with the RTL. The checker refuses paths through a
+# link and inputs in its working folder, so it runs in the real folder behind
+# build/ with its inputs one folder below. Only exit 0 is a pass.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB) $(SLOW_MACRO_LIBS),'$(lib)'))
+define prove_equivalence
+rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
+$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIB) $(SLOW_MACRO_LIBS)) \
+  --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(RTL_FILES) \
+  > $(EQ_DIR)/reference.log 2>&1 && \
+cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v && \
+cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages && \
+sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+  -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
+  tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml && \
+( cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ) || \
+{ tail -n 20 $(EQ_DIR)/eqcheck.log; exit 1; }; \
+grep Verdict $(EQ_DIR)/eqcheck.log
+endef
