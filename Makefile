@@ -1,0 +1,138 @@
+# Tramore-MOCO build, from RTL to placement and its checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+# design
+DESIGN_TOP := moco
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SIGNOFF_CONFIG ?= signoff/moco.toml
+
+# Every run uses four threads, so that it repeats exactly.
+export THREADS := 4
+
+# kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SLOW_MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export CLOCK_GATE_CELL := sg13g2_slgcp_1
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# constraints
+SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+export SIGNOFF_SDC_DIR := /opt/signoff
+export SYNTH_SDC := constraints/moco_func.sdc
+export FLOW_SDC := constraints/moco_func.sdc
+
+# results
+export DESIGN_TOP
+export RESULTS_DIR ?= build/moco
+export SYNTH_DIR := $(RESULTS_DIR)/synth
+export NETLIST := $(SYNTH_DIR)/synth.v
+EQ_DIR = $(shell readlink -f $(RESULTS_DIR))/eqcheck
+EQ_NETLIST ?= $(RESULTS_DIR)/3_3_detail_place.v
+EARLY_DEF ?= $(RESULTS_DIR)/3_3_detail_place.def
+IMAGE_DEF ?= $(RESULTS_DIR)/3_3_detail_place.def
+IMAGE_PNG ?= runs/moco_placed.png
+
+KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(FAST_LIB) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
+FLOW_FILES = flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(KIT_FILES)
+SETTINGS = $(THREADS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_SDC) $(FLOW_SDC)
+
+# A stage runs unless the stamp beside its outputs holds the hash of its
+# inputs' contents and settings: $(1) stamp, $(2) inputs, $(3) settings,
+# $(4) outputs, $(5) command.
+define unless_unchanged
+	@mkdir -p $(dir $(1))
+	@hash=$$(scripts/content_hash.sh $(2) <<< '$(3)'); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ] && ls $(4) > /dev/null 2>&1; then \
+	  echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  $(5); \
+	  echo "$$hash" > $(1); \
+	fi
+endef
+
+.PHONY: synth floorplan global-place place early eqcheck check-floorplan \
+        check-floorplan-fails ci-flow image clean
+
+synth:
+	$(call unless_unchanged,$(SYNTH_DIR)/synth.stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_FILES),\
+	  $(SETTINGS) $(RTL_FILES),$(NETLIST),\
+	  mkdir -p $(SYNTH_DIR) && RTL_FILES="$(RTL_FILES)" $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; })
+
+floorplan: synth
+	$(call unless_unchanged,$(RESULTS_DIR)/2_floorplan.stamp,$(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.def,\
+	  $(PNR) flow/floorplan.tcl > $(RESULTS_DIR)/2_floorplan.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/2_floorplan.log; exit 1; })
+
+global-place: floorplan
+	$(call unless_unchanged,$(RESULTS_DIR)/3_1_global_place.stamp,$(RESULTS_DIR)/2_floorplan.odb flow/global_place.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/3_1_global_place.odb $(RESULTS_DIR)/3_1_global_place.def,\
+	  $(PNR) flow/global_place.tcl > $(RESULTS_DIR)/3_1_global_place.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/3_1_global_place.log; exit 1; })
+
+place: global-place
+	$(call unless_unchanged,$(RESULTS_DIR)/3_3_detail_place.stamp,$(RESULTS_DIR)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/3_3_detail_place.odb $(RESULTS_DIR)/3_3_detail_place.def,\
+	  $(PNR) flow/detail_place.tcl > $(RESULTS_DIR)/3_3_detail_place.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/3_3_detail_place.log; exit 1; })
+
+# The early sign-off reads the constraints against the placed layout.
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+
+eqcheck: place
+	$(call unless_unchanged,$(RESULTS_DIR)/eqcheck.stamp,$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck_job.yaml $(KIT_FILES),\
+	  $(SETTINGS) $(EQ_NETLIST),$(RESULTS_DIR)/eqcheck.stamp,\
+	  $(prove_equivalence))
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+# The check must fail on the bad floorplan and report every fault planted in it.
+check-floorplan-fails:
+	@mkdir -p $(RESULTS_DIR)
+	@if python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	    --settings tests/cases/bad_floorplan_settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	    > $(RESULTS_DIR)/bad_floorplan.txt; then \
+	  echo "check_floorplan.py passed the bad floorplan"; exit 1; \
+	fi
+	@while read fault; do \
+	  grep -q "^FAIL $$fault:" $(RESULTS_DIR)/bad_floorplan.txt || { echo "fault $$fault not reported"; exit 1; }; \
+	done < tests/cases/bad_floorplan.faults
+	@echo "check_floorplan.py reported all $$(wc -l < tests/cases/bad_floorplan.faults) planted faults"
+
+# The flow that every landing runs: synthesis to global placement, then its checks.
+ci-flow: EARLY_DEF = $(RESULTS_DIR)/3_1_global_place.def
+ci-flow: EQ_NETLIST = $(RESULTS_DIR)/3_1_global_place.v
+ci-flow: global-place
+	python3 scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	$(MAKE) check-floorplan-fails
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+	$(call unless_unchanged,$(RESULTS_DIR)/eqcheck.stamp,$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck_job.yaml $(KIT_FILES),\
+	  $(SETTINGS) $(EQ_NETLIST),$(RESULTS_DIR)/eqcheck.stamp,\
+	  $(prove_equivalence))
+
+image: place
+	mkdir -p $(dir $(IMAGE_PNG))
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_GRID=false IMAGE_RESOLUTION=2.0 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(RESULTS_DIR)/image.log 2>&1
+
+clean:
+	rm -rf $(RESULTS_DIR)

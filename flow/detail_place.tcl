@@ -1,0 +1,34 @@
+# Design repair and detailed placement
+
+read_db $::env(RESULTS_DIR)/3_1_global_place.odb
+source flow/setup.tcl
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+read_sdc $::env(FLOW_SDC)
+
+# scan_en stays free in the flow, as in global placement
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design
+write_db $::env(RESULTS_DIR)/3_2_repair.odb
+write_def $::env(RESULTS_DIR)/3_2_repair.def
+
+detailed_placement
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $::env(RESULTS_DIR)/3_3_detail_place.odb
+write_def $::env(RESULTS_DIR)/3_3_detail_place.def
+write_verilog $::env(RESULTS_DIR)/3_3_detail_place.v
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $::env(RESULTS_DIR)/3_3_slack.txt
+report_tns -max -digits 3 >> $::env(RESULTS_DIR)/3_3_slack.txt
+report_worst_slack -min -digits 3 >> $::env(RESULTS_DIR)/3_3_slack.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+  > $::env(RESULTS_DIR)/3_3_paths.txt
+report_design_area > $::env(RESULTS_DIR)/3_3_area.txt
+report_cell_usage -verbose > $::env(RESULTS_DIR)/3_3_cells.txt

@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SIGNAL_TOP = "Metal5"
+SUPPLY_TOP = "TopMetal1"
+
+# wrapper: (column, band from the south, orientation)
+MACRO_PLAN = {
+    "RB0": ("west", 0, "MX"), "RB1": ("east", 0, "MX"),
+    "RB2": ("west", 1, "R0"), "RB3": ("east", 1, "R0"),
+    "T0": ("west", 2, "MX"), "T1": ("east", 2, "MX"),
+    "B0": ("west", 3, "R0"), "B1": ("east", 3, "R0"),
+}
+DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
+              "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
+SCAN_TWINS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2"}
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+        if match:
+            value = match.group(2).strip("{}")
+            try:
+                settings[match.group(1)] = float(value)
+            except ValueError:
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lef(paths):
+    """Size and class of every macro."""
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"class": None, "size": None}
+            elif name and words[0] == "CLASS" and masters[name]["class"] is None:
+                masters[name]["class"] = words[1]
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
+
+
+def statements(text):
+    """The DEF's statements of one section, each a list of words."""
+    return [item.split() for item in text.split(";") if item.strip()]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {},
+              "rows": [], "routed_layers": set()}
+    design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = design["units"]
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = tuple(float(value) / units for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (float(value) for value in row.groups())
+        design["rows"].append((x / units, y / units, (x + count * step) / units))
+
+    def section(name):
+        match = re.search(r"^%s\b.*?;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return match.group(1) if match else None
+
+    components = section("COMPONENTS")
+    if components is not None:
+        for words in statements(components):
+            if words[0] != "-":
+                continue
+            name = words[1].replace("\\", "")
+            item = {"master": words[2], "placed": False}
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER"):
+                    item["placed"] = True
+                    item["x"] = float(words[index + 2]) / units
+                    item["y"] = float(words[index + 3]) / units
+                    item["orient"] = words[index + 5]
+            design["components"][name] = item
+
+    pins = section("PINS")
+    if pins is not None:
+        for words in statements(pins):
+            if words[0] != "-":
+                continue
+            item = {"layers": [], "rects": [], "placed": False, "special": "SPECIAL" in words}
+            for index, word in enumerate(words):
+                if word == "LAYER":
+                    layer = words[index + 1]
+                    rect = [float(words[index + k]) / units for k in (3, 4, 7, 8)]
+                    item["layers"].append(layer)
+                    item["rects"].append(rect)
+                elif word in ("PLACED", "FIXED"):
+                    item["placed"] = True
+                    item["x"] = float(words[index + 2]) / units
+                    item["y"] = float(words[index + 3]) / units
+            design["pins"][words[1]] = item
+
+    blockages = section("BLOCKAGES")
+    if blockages is not None:
+        for words in statements(blockages):
+            kind = words[2] if words[1] == "LAYER" else "PLACEMENT"
+            numbers = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
+            design["blockages"].append((kind, numbers[-4:]))
+
+    special = section("SPECIALNETS")
+    if special is not None:
+        for layer, width, rest in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(.*?)(?=\bNEW\b|;)", special, re.S):
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", rest):
+                last = points[-1] if points else (0.0, 0.0)
+                points.append((last[0] if x == "*" else float(x) / units,
+                               last[1] if y == "*" else float(y) / units))
+            design["special"].append((layer, float(width) / units, points))
+
+    nets = section("NETS")
+    if nets is not None:
+        for words in statements(nets):
+            if words[0] != "-":
+                continue
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+            design["nets"][words[1].replace("\\", "")] = [
+                (instance.replace("\\", ""), pin) for instance, pin in connections]
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
+                    design["routed_layers"].add(words[index + 1])
+    return design
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def covers(box, other):
+    return box[0] <= other[0] and box[1] <= other[1] and box[2] >= other[2] and box[3] >= other[3]
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
+        if not ok:
+            self.failed += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    masters = read_lef(args.lef)
+    design = read_def(args.def_file)
+    report = Report()
+    die_lx, die_ly, die_ux, die_uy = design["die"]
+    components = design["components"]
+
+    def box_of(item):
+        width, height = masters[item["master"]]["size"]
+        if item["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (item["x"], item["y"], item["x"] + width, item["y"] + height)
+
+    unknown = sorted({item["master"] for item in components.values()} - set(masters))
+    report.check("masters", not unknown and components,
+                 "%d instances, unknown masters: %s" % (len(components), unknown or "none"))
+    if unknown or not components:
+        return 1
+
+    # outline
+    expected = (0.0, 0.0, settings["die_width"], settings["die_height"])
+    report.check("outline", design["die"] == expected,
+                 "die %s, settings %s" % (design["die"], expected))
+
+    # utilization
+    if design["rows"]:
+        core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+                max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]))
+        core = core[:3] + (core[3] + masters_row_height(masters, components),)
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        cell_area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
+                        for item in components.values())
+        utilization = 100.0 * cell_area / core_area
+        low, high = (float(value) for value in str(settings["utilization_band"]).split())
+        report.check("utilization", low <= utilization <= high,
+                     "%.1f%% of the core (cells and macros), band %.0f%% to %.0f%%"
+                     % (utilization, low, high))
+    else:
+        report.check("utilization", False, "the DEF has no rows")
+
+    # keep-out
+    size = settings["keepout_size"]
+    keepout = (die_ux - size, die_ly, die_ux, die_ly + size)
+    inside = [name for name, item in components.items()
+              if item["placed"] and overlaps(box_of(item), keepout)]
+    report.check("keepout_cells", not inside,
+                 "%d instances in the keep-out%s" % (len(inside), ", such as " + inside[0] if inside else ""))
+    blocked = {kind for kind, rect in design["blockages"] if len(rect) == 4 and covers(rect, keepout)}
+    missing = sorted(({"PLACEMENT"} | set(LAYERS[:LAYERS.index(SUPPLY_TOP) + 1])) - blocked)
+    report.check("keepout_blockages", not missing,
+                 "blockages missing over the keep-out: %s" % (missing or "none"))
+    grid_inside = [layer for layer, width, points in design["special"]
+                   if points and overlaps(segment_box(width, points), keepout)]
+    report.check("keepout_grid", not grid_inside,
+                 "%d supply wires in the keep-out" % len(grid_inside))
+
+    # macros
+    macros = {name: item for name, item in components.items()
+              if masters[item["master"]]["class"] == "BLOCK"}
+    wrappers = {}
+    for name, item in macros.items():
+        match = re.match(r"(RB[0-3]|T[01]|B[01])[./]mem$", name)
+        if match:
+            wrappers[match.group(1)] = item
+    report.check("macro_count", sorted(wrappers) == sorted(MACRO_PLAN) and len(macros) == 8,
+                 "found %s" % sorted(macros))
+    if sorted(wrappers) == sorted(MACRO_PLAN):
+        columns = {"west": wrappers["RB0"]["x"], "east": wrappers["RB1"]["x"]}
+        faults = []
+        for wrapper, (column, band, orient) in sorted(MACRO_PLAN.items()):
+            item = wrappers[wrapper]
+            actual = DEF_ORIENT.get(item["orient"], item["orient"])
+            if actual not in ("R0", "MX"):
+                faults.append("%s in %s" % (wrapper, actual))
+            elif actual != orient:
+                faults.append("%s in %s, planned %s" % (wrapper, actual, orient))
+            if abs(item["x"] - columns[column]) > 0.001:
+                faults.append("%s out of the %s column" % (wrapper, column))
+            box = box_of(item)
+            if not covers((die_lx, die_ly, die_ux, die_uy), box):
+                faults.append("%s outside the die" % wrapper)
+        if columns["west"] + masters[wrappers["RB0"]["master"]]["size"][0] >= columns["east"]:
+            faults.append("the west column does not lie west of the east column")
+        for column in ("west", "east"):
+            stack = [wrapper for wrapper, plan in sorted(MACRO_PLAN.items(), key=lambda entry: entry[1][1])
+                     if plan[0] == column]
+            for lower, upper in zip(stack, stack[1:]):
+                if box_of(wrappers[lower])[3] > wrappers[upper]["y"]:
+                    faults.append("%s does not lie below %s" % (lower, upper))
+        report.check("macro_placement", not faults, "; ".join(faults) or
+                     "R0 and MX only, each in its column and band")
+
+        # channels
+        row = masters_row_height(masters, components)
+        warp = wrappers["RB2"]["y"] - box_of(wrappers["RB0"])[3]
+        gap = wrappers["T0"]["y"] - box_of(wrappers["RB2"])[3]
+        correlator = wrappers["B0"]["y"] - box_of(wrappers["T0"])[3]
+        report.check("channels",
+                     warp >= settings["warp_channel_height"] - row
+                     and gap >= settings["blank_gap_height"] - row
+                     and correlator >= settings["correlator_channel_height"] - row,
+                     "warp %.1f um, gap %.1f um, correlator %.1f um" % (warp, gap, correlator))
+
+        # pins
+        west_region = (die_lx, columns["west"])
+        warp_band = (box_of(wrappers["RB0"])[3], wrappers["RB2"]["y"])
+        middle_third = (die_ly + (die_uy - die_ly) / 3, die_uy - (die_uy - die_ly) / 3)
+        groups = [
+            ("west", r"pix_.*|clk|rst_n|rec_clk|rec_rst_n", middle_third, "the middle third"),
+            ("east", r"out_.*", warp_band, "the warp channel"),
+            ("north", r"rec_(?!clk$|rst_n$).*", west_region, "the west region"),
+            ("south", r"scan_.*|test_mode", west_region, "the west region"),
+        ]
+        signal_pins = {name: item for name, item in design["pins"].items() if not item["special"]}
+        faults = []
+        grouped = set()
+        for edge, pattern, span, where in groups:
+            for name, item in sorted(signal_pins.items()):
+                if not re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name)):
+                    continue
+                grouped.add(name)
+                if not item["placed"]:
+                    faults.append("%s is not placed" % name)
+                    continue
+                x, y = item["x"], item["y"]
+                on_edge = {"west": abs(x - die_lx) < 1.0, "east": abs(x - die_ux) < 1.0,
+                           "south": abs(y - die_ly) < 1.0, "north": abs(y - die_uy) < 1.0}[edge]
+                along = y if edge in ("west", "east") else x
+                if not on_edge:
+                    faults.append("%s not on the %s edge" % (name, edge))
+                elif not span[0] <= along <= span[1]:
+                    faults.append("%s outside %s" % (name, where))
+        stray = sorted(set(signal_pins) - grouped)
+        faults += ["%s belongs to no edge" % name for name in stray]
+        report.check("pins", not faults, "; ".join(faults[:6]) +
+                     (" and %d more" % (len(faults) - 6) if len(faults) > 6 else "") or
+                     "%d pins on their edges" % len(grouped))
+
+    # layers
+    signal_layers = str(settings["signal_layers"]).split("-")
+    in_range = (len(signal_layers) == 2 and all(layer in LAYERS for layer in signal_layers)
+                and LAYERS.index(signal_layers[1]) <= LAYERS.index(SIGNAL_TOP))
+    report.check("routing_setting", in_range,
+                 "signal layers %s, top allowed %s" % (settings["signal_layers"], SIGNAL_TOP))
+    pin_layers = {layer for item in design["pins"].values() if not item["special"] for layer in item["layers"]}
+    supply_pin_layers = {layer for item in design["pins"].values() if item["special"] for layer in item["layers"]}
+    above = [layer for layer in pin_layers | design["routed_layers"]
+             if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(SIGNAL_TOP)]
+    report.check("signal_layers", not above,
+                 "signal pins on %s, routes on %s" % (sorted(pin_layers), sorted(design["routed_layers"]) or "none"))
+    supply_layers = {layer for layer, _, _ in design["special"]} | supply_pin_layers
+    top_metal2 = [layer for layer in supply_layers | pin_layers | design["routed_layers"] if layer == "TopMetal2"]
+    report.check("supply_layers", not top_metal2 and supply_pin_layers == {SUPPLY_TOP},
+                 "grid on %s, supply pins on %s" % (sorted(supply_layers), sorted(supply_pin_layers)))
+
+    # scan
+    plain = [name for name, item in components.items() if item["master"] in SCAN_TWINS]
+    scan_flops = {name for name, item in components.items() if re.match(r"sg13g2_sdf", item["master"])}
+    report.check("scan_flops", not plain and scan_flops,
+                 "%d scan flops, %d plain%s" % (len(scan_flops), len(plain),
+                                                ", such as " + plain[0] if plain else ""))
+    if design["nets"]:
+        reached = trace_enable(design["nets"], components)
+        unreached = sorted(scan_flops - reached)
+        report.check("scan_enable", not unreached,
+                     "%d of %d scan flops take SCE from scan_en through buffers%s"
+                     % (len(scan_flops & reached), len(scan_flops),
+                        ", not " + unreached[0] if unreached else ""))
+    else:
+        report.check("scan_enable", False, "the DEF has no nets")
+
+    print("%d checks failed" % report.failed if report.failed else "all checks passed")
+    return 1 if report.failed else 0
+
+
+def masters_row_height(masters, components):
+    heights = {masters[item["master"]]["size"][1] for item in components.values()
+               if masters[item["master"]]["class"] == "CORE"}
+    return min(heights) if heights else 0.0
+
+
+def segment_box(width, points):
+    """The box of a supply wire or via from its width and points."""
+    half = width / 2
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
+
+
+def trace_enable(nets, components):
+    """Scan flops whose SCE pin is reached from the port scan_en through buffers
+    and inverters, with an even number of inversions."""
+    by_pin = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            by_pin[connection] = net
+    reached = set()
+    pending = [(net, 0) for net, connections in nets.items() if ("PIN", "scan_en") in connections]
+    seen = set(pending)
+    while pending:
+        net, inverted = pending.pop()
+        for instance, pin in nets[net]:
+            master = components.get(instance, {}).get("master", "")
+            if pin == "SCE" and master.startswith("sg13g2_sdf") and not inverted:
+                reached.add(instance)
+            elif pin == "A" and re.match(r"sg13g2_(buf|inv)_\d+$", master):
+                out = by_pin.get((instance, "X" if "_buf_" in master else "Y"))
+                step = (out, inverted ^ ("_inv_" in master))
+                if out and step not in seen:
+                    seen.add(step)
+                    pending.append(step)
+    return reached
+
+
+if __name__ == "__main__":
+    sys.exit(main())
