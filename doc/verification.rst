@@ -1,0 +1,258 @@
+Tramore-MOCO verification
+=========================
+
+The block is checked by a self-checking testbench that plays a case from
+``tests/cases`` into ``moco`` and compares every output beat and every record
+with those of a reference model. The cases and the expected results are made
+by the model's case generator and committed with it.
+
+Cases and the reference model
+-----------------------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model (``model/moco_model.py``) follows the Tramore-MOCO
+specification bit for bit at the level of transactions. It reads the input
+stream beat by beat, applies the frame, row and packet rules, and for every
+frame that gives output it computes the binning, the patch means and all 169
+scores of each patch, the best shift and its refinement, the five shift-field
+steps, the records, the interpolated field and the warp, all in integer
+arithmetic. The scores are computed with NumPy, so a frame with a template
+takes about 0.1 s.
+
+The model has no clock, no ``LANES`` and no flow control. Its results
+therefore hold for every lane count and every timing, and everything that
+depends on time is left to the testbench: stalls and the figures, the
+``dropped`` field of the records (the model writes it as zero), and the
+records lost around a ``rec_clk`` reset.
+
+Each frame uses the settings and the template that were in force when its
+first beat was taken. A frame that is cut off by a ``rst_n`` reset is
+represented by what it may have produced before the reset: the records of the
+bands whose rows had all arrived, and the output rows that need only those
+bands (row y needs band k1 if ty > 0 and band k0 otherwise). Frames taken
+completely before a reset keep all their output in that section.
+
+The specification leaves a few points open. The model reads them as follows,
+and the cases keep clear of those marked as refused.
+
+.. table:: Readings of the specification in the model
+
+   =========================================  ================================================
+   situation                                  reading
+   =========================================  ================================================
+   an error on the beat that completes        the error is counted in that band. In stream
+   raw row 32k + 63                           order, band k's flags cover the beats after the
+                                              one that made the previous band ready, up to and
+                                              including the last beat of its own row
+                                              32k + 63
+   errors after band 6 of a frame             counted in band 0 of the next frame that gives
+                                              output, and forgotten at a ``rst_n`` reset
+   short frame                                the completion error is seen before the
+                                              generated bands, so it lands in the first
+                                              generated band. The error of a malformed packet
+                                              that ended the frame lands after them
+   header with type 0x02 but a wrong length   no effect at all (the header is malformed, so
+   or reserved bits set                       the packet is not a template packet). A
+                                              template packet with a good header and a faulty
+                                              payload leaves no template loaded
+   ``pix_eol`` high on a header beat          the packet is malformed
+   ``pix_pkt`` high without ``pix_sof``       refused
+   inside a frame
+   a beat without ``pix_sof`` right after a   refused (after a complete frame such beats are
+   good packet or an empty frame              dropped and are a framing error)
+   end of stimulus inside a frame or packet   refused, since the block would wait for the rest
+   ``max_shift`` from 56 to 63                acts as 55, but no case can tell, because a
+                                              measured shift never exceeds 48 (a best shift at
+                                              the border is not refined)
+   =========================================  ================================================
+
+On the workload frames, which move by up to about 4 raw pixels, the final
+field is within 0.3 raw pixel of the true displacement at the patch centres
+on average and within about 1.1 pixels everywhere. The template is not
+mean-removed, so a bright neuron cut by a patch edge pulls the peak of that
+patch. The fine texture in the generated scenes keeps this small.
+
+Case files
+~~~~~~~~~~
+
+Every case is a folder ``tests/cases/<case>`` with three files that the
+testbench reads with ``$readmemh``: ``stim.hex``, ``exp_out.hex`` and
+``exp_rec.hex``. Each line is one 40-bit word written as 10 hex digits, with
+the opcode in the upper byte and 32 bits of data below it. The first line of
+every file is a ``//`` comment saying that the file is generated, by which
+generator and command, and that it must not be edited. Every file ends with
+an END word (opcode 0xFF).
+
+``stim.hex`` is what the testbench drives:
+
+.. table:: Stimulus words
+
+   ==========  ==================================================================
+   opcode      meaning
+   ==========  ==================================================================
+   0x00-0x07   one input beat. Opcode bits 2 to 0 are ``pix_pkt``, ``pix_eol``
+               and ``pix_sof``, and the data is ``pix_data``
+   0x10        ``pix_valid`` stays low for data ``clk`` cycles before the next
+               beat, on top of any pacing
+   0x11        row pacing from here on. The first beat of each later row or
+               packet is offered no earlier than data ``clk`` cycles after the
+               first beat of the previous one was offered (4023 gives
+               100 frames/s). Zero turns pacing off
+   0x20        ``rst_n`` reset. Once every earlier beat has been taken, ``rst_n``
+               is driven low for data ``clk`` cycles. The next beat is offered
+               in the first cycle in which ``pix_ready`` can be high again
+   0x21        ``rec_rst_n`` reset. ``rec_rst_n`` is driven low for data
+               ``rec_clk`` cycles at this point of the stream, while the input
+               goes on
+   0x30        ``out_ready`` pattern from here on. Data bits 31 to 16 give the
+               mode: 0 always ready, 1 held low for data[15:0] x 1024 ``clk``
+               cycles from the next output row boundary and then high, 2 random
+               with half the cycles ready, from the run's seed
+   0x31        ``rec_ready`` pattern from here on, coded as for 0x30
+   0xFF        end of stimulus. The testbench then waits for every expected
+               beat and record, under its watchdog
+   ==========  ==================================================================
+
+``exp_out.hex`` holds the expected output beats in order, and ``exp_rec.hex``
+the expected records in order:
+
+.. table:: Expected words
+
+   ==========  ==================================================================
+   opcode      meaning
+   ==========  ==================================================================
+   0x00-0x03   ``exp_out.hex``: one output beat. Opcode bits 1 and 0 are
+               ``out_eol`` and ``out_sof``, and the data is ``out_data``
+   0x00, 0x01  ``exp_rec.hex``: one record. Opcode bit 0 is ``rec_last``, and
+               the data is the record word with bits 31 to 24 (``dropped``)
+               zero
+   0x40        section boundary for the n-th ``rst_n`` reset of ``stim.hex``,
+               with n (counted from 1) as data
+   0xFF        end
+   ==========  ==================================================================
+
+The beats observed before a ``rst_n`` reset must equal a prefix of the
+section before its marker, which may be empty or complete. After the reset
+the comparison starts again at the first beat after the marker. A
+``rec_rst_n`` reset starts no section.
+
+Records are checked with bits 31 to 24 masked. The records received must be a
+subsequence, in order, of the expected records of their section. Within a
+section, and with no reset of either domain between two received records,
+the ``dropped`` field of the second must equal the number of expected records
+skipped between them, saturating at 255. Around a reset the field must be at
+least the number that the rules force, and the testbench reports it. With
+``rec_ready`` always high and no reset, no record may be skipped.
+
+The workload run prints three figures, spelled exactly as below, and other
+runs may print them too:
+
+.. table:: Figures
+
+   ===============================  ===========================================================
+   line                             measures
+   ===============================  ===========================================================
+   ``FIGURE band_cycles N``         worst band: ``clk`` cycles from the last input beat of raw
+                                    row 32k + 63 to the time at which the band's ``rec_last``
+                                    record is observed, in ``clk`` cycles
+   ``FIGURE in_row_stalls N``       ``clk`` cycles inside an input row, after its first beat is
+                                    taken and before its last, with ``pix_valid`` high and
+                                    ``pix_ready`` low
+   ``FIGURE out_row_stalls N``      ``clk`` cycles inside an output row, after its first beat
+                                    and before its last, with ``out_ready`` high and
+                                    ``out_valid`` low
+   ===============================  ===========================================================
+
+The cases
+~~~~~~~~~
+
+The scenes are made to look like a miniscope's field of view: a smooth
+background with vignetting, 48 soft neurons, fine texture and a wide haze,
+with shot noise. A frame is the scene moved by a smooth displacement of a few
+raw pixels and rounded to 8 bits, and the template is the binning of the
+unmoved scene, so the true shift of every frame is known. A frame whose
+template is loaded costs about 600,000 cycles of registration in the
+testbench, so most cases have at most two, and frames whose registration is
+not the point run without a template.
+
+.. table:: Cases
+
+   ===============  ================================================================  ======  ========  ======  =======  ====
+   case             contents                                                          frames  template  output  records  MB
+   ===============  ================================================================  ======  ========  ======  =======  ====
+   workload         template, then two frames at 100 frames/s (row pacing 4023) with  2       2         2       196      0.77
+                    neurons changing in brightness and nonrigid motion of up to 4
+                    raw pixels
+   notemplate       two frames back to back at full rate without a template. The      2       0         2       196      0.72
+                    output equals the input, and every shift is zero and not
+                    measured
+   constant         a frame moved by (2, -3) raw pixels with noise, then one moved    2       2         2       196      0.77
+                    by one pixel in x without noise
+   slopes           two sheared frames. The vertical shift grows along x by 1/64,     2       2         2       196      0.77
+                    1/32, 1/16, 3/32 and 1/8 pixel a pixel from band to band, rising
+                    in the first frame and falling in the second, at a different
+                    phase in each band. Neighbouring field values reach the limit of
+                    16
+   packets          every kind of malformed packet (unknown type, reserved bits,      2       2         2       98       0.81
+                    wrong length, early ``pix_eol``, a beat without ``pix_pkt``, a
+                    ``pix_sof`` inside the payload, no ``pix_eol`` at the end), a
+                    configuration sent right after frame 0 while its bands still
+                    register, which switches records on, smoothing off and
+                    ``max_shift`` from 40 to 10, and a malformed one after it. Frame
+                    0 must send no record
+   short            a 200-row frame ended by a normal frame, which has a misplaced    4       1         4       392      1.19
+                    and a missing ``pix_eol`` and two rows and ten beats beyond row
+                    255, a 40-row frame ended by a template packet, a frame without
+                    a complete row, and a 100-row frame with the template ended by a
+                    configuration packet
+   resets           ``rst_n`` in row 100 of a frame, dropped beats, ``rst_n`` after   2       1         2       126      0.55
+                    2,000 beats of a template packet, then configuration, template
+                    and a frame, each first beat offered in the first cycle after
+                    the reset, with ``rec_rst_n`` alone at row 150 of that frame
+   backpressure     ``out_ready`` held low for 2000 x 1024 cycles from about output   3       1         3       294      0.86
+                    row 80 of a frame with a nonzero field, then random. A malformed
+                    template packet follows, then a 64-row frame with ``rec_ready``
+                    held low so that records drop, ``rst_n`` with records queued,
+                    and another 64-row frame
+   flat             a saturated 72 x 72 corner. Frame 0 has a ``score_threshold``     2       2         2       196      0.63
+                    between the ninth and tenth weakest patch, so the flat patch and
+                    a few others are invalid and filled. Frame 1 (64 rows) has a
+                    threshold of -1, so the flat patch is valid at (0, 0)
+   template_timing  template, a frame at 100 frames/s, a new template right after     2       2         2       196      0.81
+                    its last row, and a frame of another scene, paced for its first
+                    40 rows and then at full rate
+   edges            smoothing off with ``max_shift`` 63 and shifts of up to 15 raw    2       2         2       196      0.77
+                    pixels, beyond the search range and reaching far past the image
+                    edges, then directly the next frame with ``max_shift`` 6
+   ===============  ================================================================  ======  ========  ======  =======  ====
+
+Frames are counted in the table when they have at least one complete row.
+The files take 8.7 MB in all (2.9 MB compressed). The ``out_ready`` hold in
+``backpressure`` is placed in the stimulus just before input row 192, which
+the row buffer admits only when the warp has reached about output row 79, so
+the hold starts near output row 80 whatever the lane count.
+
+Making and checking the cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases are made by ``python3 model/gen_cases.py`` (all of them, or the
+cases named on the command line) with Python 3.11 and NumPy. Every random
+draw comes from fixed seeds through NumPy's PCG64 uniform stream, which NumPy
+keeps stable across versions, and normal deviates are made from it in the
+generator, so the files can be regenerated byte for byte.
+``python3 model/gen_cases.py --check`` regenerates every case in memory,
+compares it with the committed files and exits with 1 on any difference.
+
+The model's own tests run with ``python3 -m pytest tests/test_model.py``
+(pytest is the only package they need beyond NumPy). They check the binning
+and the scores against a direct sum, the refinement on hand-computed scores,
+the tie rule and the flat patch, the recovery of constant shifts within 1/8
+binned pixel on nearly every patch, that a model with the shift's sign
+flipped fails that check, the fill, clamp and smoothing rules and the limit
+of 16 between neighbours over random bands, the interpolation at the patch
+centres, the direction of the warp and an exact output for a zero field, the
+stream rules (short frames, rows beyond 255, misplaced ``pix_eol``, malformed
+packets, settings per frame and reset sections), and that ``--check`` passes
+on the committed cases and fails on an edited file.
