@@ -42,11 +42,13 @@ and the cases keep clear of those marked as refused.
    =========================================  ================================================
    situation                                  reading
    =========================================  ================================================
-   an error on the beat that completes        the error is counted in that band. In stream
-   raw row 32k + 63                           order, band k's flags cover the beats after the
-                                              one that made the previous band ready, up to and
-                                              including the last beat of its own row
-                                              32k + 63
+   the moment a band becomes ready            taken in stream order, at the last beat of raw
+                                              row 32k + 63. An error on that beat counts in
+                                              the band. The cases keep every error at least
+                                              256 beats or idle cycles away from a real band
+                                              becoming ready (the generator checks this), so
+                                              the binning unit's latency cannot move an error
+                                              into another band
    errors after band 6 of a frame             counted in band 0 of the next frame that gives
                                               output, and forgotten at a ``rst_n`` reset
    short frame                                the completion error is seen before the
@@ -211,14 +213,14 @@ not the point run without a template.
                     2,000 beats of a template packet, then configuration, template
                     and a frame, each first beat offered in the first cycle after
                     the reset, with ``rec_rst_n`` alone at row 150 of that frame
-   backpressure     ``out_ready`` held low for 2000 x 1024 cycles from about output   3       1         3       294      0.86
+   backpressure     ``out_ready`` held low for 2000 x 1024 cycles from about output   3       1         3       294      0.87
                     row 80 of a frame with a nonzero field, then random. A malformed
-                    template packet follows, then a 64-row frame with ``rec_ready``
+                    template packet follows, then a 72-row frame with ``rec_ready``
                     held low so that records drop, ``rst_n`` with records queued,
-                    and another 64-row frame
-   flat             a saturated 72 x 72 corner. Frame 0 has a ``score_threshold``     2       2         2       196      0.63
+                    and another 72-row frame
+   flat             a saturated 72 x 72 corner. Frame 0 has a ``score_threshold``     2       2         2       196      0.64
                     between the ninth and tenth weakest patch, so the flat patch and
-                    a few others are invalid and filled. Frame 1 (64 rows) has a
+                    a few others are invalid and filled. Frame 1 (72 rows) has a
                     threshold of -1, so the flat patch is valid at (0, 0)
    template_timing  template, a frame at 100 frames/s, a new template right after     2       2         2       196      0.81
                     its last row, and a frame of another scene, paced for its first

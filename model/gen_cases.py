@@ -21,6 +21,11 @@ ROW_PACING_100FPS = 4023
 RESET_CYCLES = 8
 REC_RESET_CYCLES = 4
 
+# An error is kept this many cycles away from the moment a band becomes
+# ready, so that the binning unit's latency cannot move it to another band.
+ERROR_GAP = 256
+SHORT_ROWS = 72
+
 
 # Random numbers
 #
@@ -145,8 +150,8 @@ class Stimulus:
     def beat(self, op, data):
         self.words.append((op, data & 0xFFFFFFFF))
 
-    def frame(self, image, rows=mm.ROWS, extra_beats=0, eol_set=(), eol_clear=()):
-        """Rows 0 to rows - 1 of a frame, then extra_beats more beats of the same image."""
+    def frame(self, image, rows=mm.ROWS, extra_beats=0, eol_set=(), eol_clear=(), gap=0):
+        """Rows 0 to rows - 1 of a frame, then after gap idle cycles extra_beats more beats."""
         words = np.ascontiguousarray(image, dtype=np.uint8).view("<u4").reshape(mm.ROWS, mm.BEATS)
         ops = np.zeros((mm.ROWS, mm.BEATS), dtype=np.int64)
         ops[:, mm.BEATS - 1] = mm.EOL
@@ -158,7 +163,12 @@ class Stimulus:
         index = np.arange(rows * mm.BEATS + extra_beats) % (mm.ROWS * mm.BEATS)
         beat_ops = ops.ravel()[index]
         beat_ops[0] |= mm.SOF
-        self.words.extend(zip(beat_ops.tolist(), words.ravel()[index].tolist()))
+        beats = list(zip(beat_ops.tolist(), words.ravel()[index].tolist()))
+        split = rows * mm.BEATS
+        self.words.extend(beats[:split])
+        if gap and extra_beats:
+            self.idle(gap)
+        self.words.extend(beats[split:])
 
         if rows >= 1:
             self.frames += 1
@@ -296,6 +306,7 @@ def case_packets():
     dy, dx = smooth_motion(rng, 3.0)
     s.frame(scene.image(dy, dx, rng))
     s.config(second)
+    s.idle(ERROR_GAP)
     s.header(mm.TYPE_CONFIG, 1)
     s.beat(mm.PKT, unused)
     dy, dx = smooth_motion(rng, 3.0)
@@ -311,7 +322,8 @@ def case_short():
     dy, dx = smooth_motion(rng, 2.0)
     s.frame(scene.image(dy, dx, rng), rows=200)
     dy, dx = smooth_motion(rng, 2.0)
-    s.frame(scene.image(dy, dx, rng), extra_beats=2 * mm.BEATS + 10, eol_set=[(70, 10)], eol_clear=[(100, 63)])
+    s.frame(scene.image(dy, dx, rng), extra_beats=2 * mm.BEATS + 10,
+            eol_set=[(70, 10)], eol_clear=[(100, 63)], gap=ERROR_GAP)
     dy, dx = smooth_motion(rng, 2.0)
     s.frame(scene.image(dy, dx, rng), rows=40, extra_beats=20)
 
@@ -371,18 +383,19 @@ def case_backpressure():
     s.frames += 1
     s.template_frames += 1
 
+    s.idle(ERROR_GAP)
     s.template(scene.template(), payload_beats=64)
     s.beat(mm.PKT | mm.EOL, 0)
     s.out_ready(0)
     s.rec_ready(1, 150)
     dy, dx = smooth_motion(rng, 2.0)
-    s.frame(scene.image(dy, dx, rng), rows=64)
+    s.frame(scene.image(dy, dx, rng), rows=SHORT_ROWS)
     s.config(mm.CONFIG_RESET)
     s.idle(60000)
     s.reset()
 
     dy, dx = smooth_motion(rng, 2.0)
-    s.frame(scene.image(dy, dx, rng), rows=64)
+    s.frame(scene.image(dy, dx, rng), rows=SHORT_ROWS)
     s.config(mm.CONFIG_RESET)
     return s
 
@@ -407,7 +420,7 @@ def case_flat():
     s.frame(image)
     s.config(mm.config_word(score_threshold=-1))
     dy, dx = smooth_motion(rng, 1.5)
-    s.frame(scene.image(dy, dx, rng), rows=64)
+    s.frame(scene.image(dy, dx, rng), rows=SHORT_ROWS)
     s.config(mm.CONFIG_RESET)
     return s
 
@@ -487,9 +500,18 @@ def render_case(stimulus, sections):
     return {name: "\n".join(lines) + "\n" for name, lines in zip(FILES, (stim, out, rec))}
 
 
+def check_error_spacing(name, model):
+    for section, error in model.error_times:
+        for other, band in model.band_times:
+            if section == other and abs(error - band) < ERROR_GAP:
+                raise ValueError(f"{name}: an error {error - band} beats from a band becoming ready")
+
+
 def build(name):
     stimulus = CASE_LIST[name]()
-    sections = mm.run(stimulus.words + [(mm.OP_END, 0)])
+    model = mm.Moco()
+    sections = model.run(stimulus.words + [(mm.OP_END, 0)])
+    check_error_spacing(name, model)
     return stimulus, sections, render_case(stimulus, sections)
 
 

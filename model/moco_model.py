@@ -340,6 +340,9 @@ class Moco:
 
     def __init__(self):
         self.sections = [Section()]
+        self.time = 0
+        self.error_times = []
+        self.band_times = []
         self.reset_state()
 
     def reset_state(self):
@@ -355,11 +358,21 @@ class Moco:
         self.payload = []
 
     # error flags and bands
+    #
+    # time counts beats and idle cycles, a lower bound on clk cycles, so that
+    # the generator can keep errors away from the moments bands become ready.
 
-    def band_ready(self, band):
+    def error(self, frame=False, packet=False):
+        self.frame_error |= frame
+        self.packet_error |= packet
+        self.error_times.append((len(self.sections), self.time))
+
+    def band_ready(self, band, generated=False):
         self.flags.append((self.frame_error, self.packet_error))
         self.frame_error = False
         self.packet_error = False
+        if not generated:
+            self.band_times.append((len(self.sections), self.time))
 
     # frames
 
@@ -376,7 +389,7 @@ class Moco:
 
     def pixel_beat(self, op, data):
         if bool(op & EOL) != (self.beat_index == BEATS - 1):
-            self.frame_error = True
+            self.error(frame=True)
         self.words[self.row, self.beat_index] = data
         self.beat_index += 1
         if self.beat_index < BEATS:
@@ -392,13 +405,13 @@ class Moco:
             self.state = "after_frame"
 
     def end_frame_early(self):
-        self.frame_error = True
+        self.error(frame=True)
         if self.row == 0:
             self.state = "idle"
             return
         last = self.row - 1
         for band in range(len(self.flags), BANDS):
-            self.band_ready(band)
+            self.band_ready(band, generated=True)
         self.close_frame(last)
 
     def close_frame(self, last_row, bands_ready=BANDS):
@@ -416,7 +429,7 @@ class Moco:
         reserved = (data >> 16) & 0xFF
         length = data & 0xFFFF
         if kind not in PAYLOAD_LENGTH or length != PAYLOAD_LENGTH[kind] or reserved != 0 or op & EOL:
-            self.packet_error = True
+            self.error(packet=True)
             self.state = "drop"
             return
         self.packet_type = kind
@@ -442,7 +455,7 @@ class Moco:
         self.state = "idle"
 
     def malformed_packet(self):
-        self.packet_error = True
+        self.error(packet=True)
         if self.packet_type == TYPE_TEMPLATE:
             self.template = None
 
@@ -466,7 +479,7 @@ class Moco:
             self.end_frame_early()
         elif not sof:
             if self.state == "after_frame":
-                self.frame_error = True
+                self.error(frame=True)
             elif self.state == "idle":
                 raise UnspecifiedInput("beat without pix_sof after a packet or an empty frame")
             return
@@ -491,7 +504,10 @@ class Moco:
     def run(self, stimulus):
         for op, data in stimulus:
             if op < 8:
+                self.time += 1
                 self.beat(op, data)
+            elif op == OP_IDLE:
+                self.time += data
             elif op == OP_RESET:
                 self.reset()
             elif op == OP_END:

@@ -277,6 +277,21 @@ def test_unspecified_input_rejected():
 
 # Generator
 
+def test_error_spacing_check():
+    image = gen_cases.Scene(5).image()
+    for rows, fails in ((64, True), (72, False)):
+        stimulus = gen_cases.Stimulus()
+        stimulus.frame(image, rows=rows)
+        stimulus.config(mm.CONFIG_RESET)
+        model = mm.Moco()
+        model.run(stimulus.words + [(mm.OP_END, 0)])
+        if fails:
+            with pytest.raises(ValueError):
+                gen_cases.check_error_spacing("probe", model)
+        else:
+            gen_cases.check_error_spacing("probe", model)
+
+
 def test_generator_check_fails_on_edited_case(tmp_path):
     command = [sys.executable, str(ROOT / "model" / "gen_cases.py"), "--folder", str(tmp_path)]
     subprocess.run(command + ["notemplate"], check=True, capture_output=True)
