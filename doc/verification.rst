@@ -258,3 +258,122 @@ centres, the direction of the warp and an exact output for a zero field, the
 stream rules (short frames, rows beyond 255, misplaced ``pix_eol``, malformed
 packets, settings per frame and reset sections), and that ``--check`` passes
 on the committed cases and fails on an edited file.
+
+Testbench
+---------
+
+The top-level testbench (``moco_tb`` in tb/moco_tb.sv) is written from the
+specification and the interface specification. It instantiates ``moco`` as
+``dut`` with its default parameters, runs ``clk`` at ``+period_ns`` (9.708 ns
+by default) and ``rec_clk`` at 20 ns, and plays one case of tests/cases per
+run, chosen by ``+test=CASE``. Random ``out_ready`` and ``rec_ready`` patterns
+draw from ``+seed=N`` (1 by default). A run passes when every output beat and
+record matched, the last expected beat and the last expected record of the
+final section arrived, and no protocol check failed. It then prints
+``BENCH PASS`` as its last line, and otherwise ``BENCH FAIL`` followed by an
+``$error``.
+
+Every input is changed at the falling edge of its clock and every output is
+sampled there, so that no run depends on the order of events at the rising
+edge, in RTL or in a netlist. Nothing is judged until each reset has been
+low for three edges of its clock, which gate-level runs from a random start
+need.
+
+Runs
+~~~~
+
+.. table:: Testbench runs
+
+   ===================  ==================================================  ============  ===========
+   run                  what it covers                                      review rows   second
+                                                                                          review
+   ===================  ==================================================  ============  ===========
+   ``workload``         template, then two frames of smooth motion at       DR-4, DR-6
+                        100 frames/s. Sustained throughput (no row may
+                        wait), the band figure and the stall figures,
+                        and the activity for power
+   ``notemplate``       two frames without a template. Output equals the    DR-11
+                        input exactly and every record is a zero shift
+   ``constant``         constant shifts of (2, -3) and (0, 1) raw pixels    DR-11
+                        against a template
+   ``slopes``           shears of 1/64 to 1/8 row per pixel, rising and     DR-1
+                        falling, at several sub-pixel phases. No output
+                        row may stall
+   ``packets``          malformed headers and payloads, packets cut short   DR-3          R2-4
+                        by ``pix_sof`` or ``pix_pkt`` low, a configuration
+                        between frames that turns records off and on
+   ``short``            a 200-row frame, misplaced and missing              DR-3          R2-1
+                        ``pix_eol``, beats after row 255, a short frame
+                        ended by a template packet, a frame with no
+                        complete row, a frame ended by a configuration
+   ``resets``           ``rst_n`` in mid-frame, beats before the first      DR-3, DR-8    R2-2, R2-3
+                        ``pix_sof``, ``rst_n`` inside a template packet,
+                        configuration and template right after reset,
+                        ``rec_rst_n`` alone in mid-frame
+   ``backpressure``     ``out_ready`` held low from about output row 80,    DR-2, DR-8    R2-3
+                        then random, a malformed template, ``rec_ready``
+                        held low so that records are dropped and
+                        counted, ``rst_n`` with records queued
+   ``flat``             a saturated corner patch and a score threshold      DR-9
+                        that marks a few patches invalid
+   ``template_timing``  a template right after a frame at 100 frames/s,     DR-7
+                        then the next frame paced and at full rate. Prints
+                        the hold-off figure
+   ``edges``            large shifts against ``max_shift`` with smoothing                 R2-4
+                        off, then a new configuration for the next frame
+   ===================  ==================================================  ============  ===========
+
+The rows DR-5, DR-10 and DR-12 are checked in the flow, not in simulation.
+
+Checks
+~~~~~~
+
+.. table:: What every run checks
+
+   ===========================  ===============================================================
+   port or item                 check
+   ===========================  ===============================================================
+   ``out_``                     every beat (data, ``out_sof``, ``out_eol``) against exp_out.hex,
+                                in order. Beats seen before a ``rst_n`` reset must be a prefix of
+                                the section before its marker
+   ``rec_``                     the records (bits 31 to 24 masked) form a subsequence of their
+                                section. The dropped field equals the number of expected records
+                                skipped since the previous record when no reset lies between
+                                them, and is at least the number skipped in the new section after
+                                a ``rst_n`` reset. With ``rec_ready`` high and no reset, no record
+                                may be skipped
+   valid/ready                  ``out_valid`` and ``rec_valid`` hold their beat unchanged until
+                                it is taken. A record offered before ``rst_n`` stays offered
+   ``pix_ready``                never low inside a row (64 beats counted from ``pix_sof``) or
+                                inside a packet, except before the first payload beat of a
+                                template. High in the first cycle after ``rst_n`` and two edges
+                                of its synchronizer
+   resets                       ``pix_ready`` and ``out_valid`` low while ``rst_n`` is low and for
+                                two ``clk`` edges after its release, ``rec_valid`` likewise for
+                                ``rec_rst_n``
+   unknowns                     no X on ``pix_ready``, ``out_valid`` or ``rec_valid`` once reset
+                                has acted, nor on data and markers while valid is high
+   throughput                   at 100 frames/s with evenly spaced rows no row waits, as long as
+                                the section has seen no short frame, dropped beat or
+                                ``out_ready`` pattern. A template payload sent right after a
+                                frame at that rate waits at most 128,000 cycles
+   watchdog                     a run fails when it is not done within a bound computed from its
+                                stimulus: the beats, gaps, pacing and holds, 140,000 cycles for
+                                each band of a frame with a template and 3,000 for one without
+   ===========================  ===============================================================
+
+Every run prints ``FIGURE in_row_stalls``, ``FIGURE out_row_stalls`` and, once
+a band's last record has been timed, ``FIGURE band_cycles`` (the worst band,
+from the last beat of raw row 32k + 63 to its ``rec_last`` record). A run that
+sends a template also prints ``FIGURE template_holdoff_cycles``, the longest
+time that ``pix_ready`` was low before a template payload. The last line of
+the summary before the verdict gives the cycles, beats, records, resets and
+errors of the run.
+
+A few points of the case format are settled by the testbench as follows. An
+idle word adds its cycles after any pacing wait. The ``rec_ready`` hold of
+mode 1 starts after the next record with ``rec_last`` is taken and lasts
+N x 1024 ``rec_clk`` cycles. A record that does not match in its section is
+matched in the next one once that section's ``rst_n`` has been asserted. The
+case files may hold up to 524,288 words for stim.hex and exp_out.hex and
+16,384 for exp_rec.hex.
