@@ -65,7 +65,7 @@ define unless_unchanged
 endef
 
 .PHONY: synth floorplan global-place place early eqcheck check-floorplan \
-        check-floorplan-fails ci-flow image clean
+        check-floorplan-fails ci-flow power-sources place-report image clean
 
 synth:
 	$(call unless_unchanged,$(SYNTH_DIR)/synth.stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_FILES),\
@@ -128,6 +128,16 @@ ci-flow: global-place
 	$(call unless_unchanged,$(RESULTS_DIR)/eqcheck.stamp,$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck_job.yaml $(KIT_FILES),\
 	  $(SETTINGS) $(EQ_NETLIST),$(RESULTS_DIR)/eqcheck.stamp,\
 	  $(prove_equivalence))
+
+# feed points of the drop analysis, at the floorplan's TopMetal1 straps
+power-sources: floorplan
+	python3 scripts/power_sources.py --def $(RESULTS_DIR)/2_floorplan.def \
+	  --source-name "the floorplan DEF" -o signoff/moco_power.toml
+
+# cells by class, slack and area of the placed design
+place-report: place
+	python3 scripts/cell_counts.py --def $(RESULTS_DIR)/3_3_detail_place.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	cat $(RESULTS_DIR)/3_3_slack.txt $(RESULTS_DIR)/3_3_area.txt
 
 image: place
 	mkdir -p $(dir $(IMAGE_PNG))

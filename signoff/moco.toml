@@ -1,0 +1,62 @@
+# Tramore-MOCO sign-off configuration, following the implementation
+
+include = ["signoff/moco.limits.toml", "signoff/moco_power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/moco/synth/synth.v"
+def = "build/moco/6_final.def"
+gds = "build/moco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/moco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/moco_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan, and the chains are stitched after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rec_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rec_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so that the tester drives every reset pin directly"
+
+# record FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record.u_write.write_gray", "u_record.u_read.read_gray", "u_record.u_write.flush_request", "u_record.u_read.flush_ack", "u_record.u_read.read_running"]
+reason = "Gray-coded FIFO pointers, the level flush handshake and the rec_clk side's running status, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_record.u_write.g_word*.fifo_word"]
+reason = "a FIFO word is read only after the synchronized write pointer has passed it"
+
+# The chip drives clk and rst_n as it drives the ports.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
