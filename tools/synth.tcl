@@ -30,7 +30,9 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay, also those whose enable turns out constant.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
+set clock_gates [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
+set_dont_touch $clock_gates
+puts "clock gates kept: [llength $clock_gates]"
 
 synthesize -stages $out/stages
 
