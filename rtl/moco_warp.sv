@@ -62,13 +62,11 @@ module moco_warp (
   logic        entry_valid;
   logic        entry_take;
   logic [1:0]  entry_frame;
-  logic [7:0]  entry_row;
-  logic [5:0]  entry_beat;
   logic [7:0]  entry_base_row;
   logic [4:0]  entry_base_word;
   logic [5:0]  entry_need;
-  logic [4:0]  entry_shift;
-  logic [67:0] entry_taps;
+  logic [2:0]  entry_column;
+  logic [44:0] entry_taps;
 
   moco_warp_decode u_decode (
     .clk             (clk),
@@ -87,12 +85,10 @@ module moco_warp (
     .entry_valid     (entry_valid),
     .entry_take      (entry_take),
     .entry_frame     (entry_frame),
-    .entry_row       (entry_row),
-    .entry_beat      (entry_beat),
     .entry_base_row  (entry_base_row),
     .entry_base_word (entry_base_word),
     .entry_need      (entry_need),
-    .entry_shift     (entry_shift),
+    .entry_column    (entry_column),
     .entry_taps      (entry_taps)
   );
 
@@ -164,18 +160,16 @@ module moco_warp (
   // fetch scheduling
   logic        credit;
   logic        issue;
-  logic [1:0]  issue_frame;
-  logic [7:0]  issue_row;
-  logic [5:0]  issue_beat;
+  logic [1:0]  next_frame;
+  logic [7:0]  next_row;
   logic [3:0]       landing_valid;
   logic [3:0]       landing_high;
   logic [3:0][1:0]  landing_position;
   logic        beat_valid;
-  logic        beat_sof;
-  logic        beat_eol;
   logic [1:0]  beat_base;
-  logic [4:0]  beat_shift;
-  logic [67:0] beat_taps;
+  logic [1:0]  beat_place;
+  logic [2:0]  beat_column;
+  logic [44:0] beat_taps;
 
   moco_warp_schedule u_schedule (
     .clk              (clk),
@@ -183,18 +177,15 @@ module moco_warp (
     .entry_valid      (entry_valid),
     .entry_take       (entry_take),
     .entry_frame      (entry_frame),
-    .entry_row        (entry_row),
-    .entry_beat       (entry_beat),
     .entry_base_row   (entry_base_row),
     .entry_base_word  (entry_base_word),
     .entry_need       (entry_need),
-    .entry_shift      (entry_shift),
+    .entry_column     (entry_column),
     .entry_taps       (entry_taps),
     .credit           (credit),
     .issue            (issue),
-    .issue_frame      (issue_frame),
-    .issue_row        (issue_row),
-    .issue_beat       (issue_beat),
+    .next_frame       (next_frame),
+    .next_row         (next_row),
     .fetch_bank       (fetch_bank),
     .forced_bank      (forced_bank),
     .write_valid      (write_valid),
@@ -207,29 +198,16 @@ module moco_warp (
     .landing_high     (landing_high),
     .landing_position (landing_position),
     .beat_valid       (beat_valid),
-    .beat_sof         (beat_sof),
-    .beat_eol         (beat_eol),
     .beat_base        (beat_base),
-    .beat_shift       (beat_shift),
+    .beat_place       (beat_place),
+    .beat_column      (beat_column),
     .beat_taps        (beat_taps)
   );
 
   // Position for the input's admission rule: the next beat to issue, whose
   // output row reads no row above min(max(y - 15, 0), L).
-  logic [1:0] next_frame;
-  logic [7:0] next_row;
   logic [7:0] next_last_row;
   logic [7:0] next_oldest;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_frame <= 2'd0;
-      next_row <= 8'd0;
-    end else if (issue) begin
-      next_frame <= issue_frame + 2'((issue_row == 8'd255) && (issue_beat == 6'd63));
-      next_row <= issue_row + 8'(issue_beat == 6'd63);
-    end
-  end
 
   assign next_last_row = last_row_of(next_frame, in_frame_id, in_closed, in_last_row, prev_last_row);
   assign next_oldest = (next_row < 8'd15) ? 8'd0 : next_row - 8'd15;
@@ -246,14 +224,10 @@ module moco_warp (
 
   // gather and blend
   logic                 gathered_valid;
-  logic                 gathered_sof;
-  logic                 gathered_eol;
   logic [3:0][3:0][7:0] gathered_taps;
   logic [3:0][3:0]      gathered_weight_x;
   logic [3:0][3:0]      gathered_weight_y;
   logic                 result_valid;
-  logic                 result_sof;
-  logic                 result_eol;
   logic [31:0]          result_data;
 
   moco_warp_gather u_gather (
@@ -264,14 +238,11 @@ module moco_warp (
     .landing_high      (landing_high),
     .landing_position  (landing_position),
     .beat_valid        (beat_valid),
-    .beat_sof          (beat_sof),
-    .beat_eol          (beat_eol),
     .beat_base         (beat_base),
-    .beat_shift        (beat_shift),
+    .beat_place        (beat_place),
+    .beat_column       (beat_column),
     .beat_taps         (beat_taps),
     .gathered_valid    (gathered_valid),
-    .gathered_sof      (gathered_sof),
-    .gathered_eol      (gathered_eol),
     .gathered_taps     (gathered_taps),
     .gathered_weight_x (gathered_weight_x),
     .gathered_weight_y (gathered_weight_y)
@@ -281,34 +252,36 @@ module moco_warp (
     .clk               (clk),
     .rst_n             (rst_n),
     .gathered_valid    (gathered_valid),
-    .gathered_sof      (gathered_sof),
-    .gathered_eol      (gathered_eol),
     .gathered_taps     (gathered_taps),
     .gathered_weight_x (gathered_weight_x),
     .gathered_weight_y (gathered_weight_y),
     .result_valid      (result_valid),
-    .result_sof        (result_sof),
-    .result_eol        (result_eol),
     .result_data       (result_data)
   );
 
   // Output registers, seven deep: a beat issued now reaches them seven
-  // cycles later, so seven credits keep one beat a cycle flowing.
-  logic [CREDITS-1:0][33:0] output_beat;
+  // cycles later, so seven credits keep one beat a cycle flowing. The frame
+  // markers come from the output position, since every frame gives 256 rows.
+  logic [CREDITS-1:0][31:0] output_beat;
   logic [2:0]               output_count;
   logic [2:0]               output_write;
   logic [2:0]               output_read;
   logic [2:0]               in_flight;
   logic                     take;
+  logic [7:0]               output_row;
+  logic [5:0]               output_column;
 
   assign take = pixel_valid && pixel_ready;
   assign credit = (in_flight != 3'(CREDITS)) || take;
   assign pixel_valid = (output_count != 3'd0);
+  assign pixel_sof = (output_row == 8'd0) && (output_column == 6'd0);
+  assign pixel_eol = (output_column == 6'd63);
+
   always_comb begin
-    {pixel_sof, pixel_eol, pixel_data} = output_beat[0];
+    pixel_data = output_beat[0];
     for (int i = 1; i < CREDITS; i++) begin
       if (output_read == 3'(i)) begin
-        {pixel_sof, pixel_eol, pixel_data} = output_beat[i];
+        pixel_data = output_beat[i];
       end
     end
   end
@@ -319,6 +292,8 @@ module moco_warp (
       output_count <= 3'd0;
       output_write <= 3'd0;
       output_read <= 3'd0;
+      output_row <= 8'd0;
+      output_column <= 6'd0;
     end else begin
       in_flight <= in_flight + 3'(issue) - 3'(take);
       output_count <= output_count + 3'(result_valid) - 3'(take);
@@ -327,13 +302,15 @@ module moco_warp (
       end
       if (take) begin
         output_read <= (output_read == 3'(CREDITS - 1)) ? 3'd0 : output_read + 3'd1;
+        output_column <= output_column + 6'd1;
+        output_row <= output_row + 8'(output_column == 6'd63);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      output_beat[output_write] <= {result_sof, result_eol, result_data};
+      output_beat[output_write] <= result_data;
     end
   end
 

@@ -1,27 +1,27 @@
 // Bilinear blend of the warp
 //
-// The blend is split by axis, which gives exactly the four weighted products
-// of the specification: each pair of taps is blended along x in one stage,
-// and the two pairs along y with the rounding in the next.
+// The blend is split by axis, each step in the form a + w (b - a) with the
+// tap a counted 16 times, which gives exactly the four weighted products of
+// the specification: each pair of taps is blended along x in one stage, and
+// the two pairs along y with the rounding in the next.
 module moco_warp_blend (
   input  logic                 clk,
   input  logic                 rst_n,
 
   input  logic                 gathered_valid,
-  input  logic                 gathered_sof,
-  input  logic                 gathered_eol,
   input  logic [3:0][3:0][7:0] gathered_taps,
   input  logic [3:0][3:0]      gathered_weight_x,
   input  logic [3:0][3:0]      gathered_weight_y,
 
   output logic                 result_valid,
-  output logic                 result_sof,
-  output logic                 result_eol,
   output logic [31:0]          result_data
 );
 
-  function automatic logic [4:0] complement(input logic [3:0] weight);
-    return 5'd16 - 5'(weight);
+  function automatic logic [11:0] along_x(input logic [7:0] first, input logic [7:0] second,
+                                          input logic [3:0] weight);
+    logic [11:0] difference;
+    difference = {4'd0, second} - {4'd0, first};
+    return {first, 4'd0} + difference * {8'd0, weight};
   endfunction
 
   // along x
@@ -38,22 +38,19 @@ module moco_warp_blend (
   end
 
   always_ff @(posedge clk) begin
-    result_sof <= gathered_sof;
-    result_eol <= gathered_eol;
     weight_y <= gathered_weight_y;
     for (int i = 0; i < 4; i++) begin
-      upper[i] <= 12'(complement(gathered_weight_x[i])) * 12'(gathered_taps[i][0])
-                  + 12'(gathered_weight_x[i]) * 12'(gathered_taps[i][1]);
-      lower[i] <= 12'(complement(gathered_weight_x[i])) * 12'(gathered_taps[i][2])
-                  + 12'(gathered_weight_x[i]) * 12'(gathered_taps[i][3]);
+      upper[i] <= along_x(gathered_taps[i][0], gathered_taps[i][1], gathered_weight_x[i]);
+      lower[i] <= along_x(gathered_taps[i][2], gathered_taps[i][3], gathered_weight_x[i]);
     end
   end
 
   // along y, with rounding
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      result_data[8 * i +: 8] = 8'((16'(complement(weight_y[i])) * 16'(upper[i])
-                                    + 16'(weight_y[i]) * 16'(lower[i]) + 16'd128) >> 8);
+      logic [15:0] difference;
+      difference = {4'd0, lower[i]} - {4'd0, upper[i]};
+      result_data[8 * i +: 8] = 8'(({upper[i], 4'd0} + difference * {12'd0, weight_y[i]} + 16'd128) >> 8);
     end
   end
 

@@ -25,13 +25,11 @@ module moco_warp_decode (
   output logic        entry_valid,
   input  logic        entry_take,
   output logic [1:0]  entry_frame,
-  output logic [7:0]  entry_row,
-  output logic [5:0]  entry_beat,
   output logic [7:0]  entry_base_row,
   output logic [4:0]  entry_base_word,
   output logic [5:0]  entry_need,
-  output logic [4:0]  entry_shift,
-  output logic [67:0] entry_taps
+  output logic [2:0]  entry_column,
+  output logic [44:0] entry_taps
 );
 
   function automatic logic [7:0] clamp_pixel(input logic signed [9:0] value);
@@ -42,10 +40,6 @@ module moco_warp_decode (
       return 8'd255;
     end
     return value[7:0];
-  endfunction
-
-  function automatic logic [1:0] modulo_three(input logic [4:0] value);
-    return 2'(value % 5'd3);
   endfunction
 
   // field register
@@ -78,11 +72,11 @@ module moco_warp_decode (
     end
   end
 
-  // source rows and columns of each pixel
+  // Source row and column of each pixel, with the weights. Where both taps of
+  // an axis fall on one pixel (at a clamp) the weight is taken as zero, which
+  // gives the same sum, so the second tap is always the next row or column.
   logic [3:0][7:0] top;
-  logic [3:0][7:0] bottom;
   logic [3:0][7:0] left;
-  logic [3:0][7:0] right;
   logic [3:0][3:0] weight_x;
   logic [3:0][3:0] weight_y;
 
@@ -93,27 +87,21 @@ module moco_warp_decode (
       logic signed [9:0]  column;
       logic signed [9:0]  row;
       logic [7:0]         upper;
-      logic [7:0]         lower;
       sample_x = $signed({2'b00, head_beat, 2'(i), 4'b0000}) + 14'(signed'(head_x[9*i +: 9]));
       sample_y = $signed({2'b00, head_row, 4'b0000}) + 14'(signed'(head_y[9*i +: 9]));
       column = sample_x[13:4];
       row = sample_y[13:4];
-      weight_x[i] = sample_x[3:0];
-      weight_y[i] = sample_y[3:0];
       left[i] = clamp_pixel(column);
-      right[i] = (sample_x[3:0] == 4'd0) ? clamp_pixel(column) : clamp_pixel(column + 10'sd1);
       upper = clamp_pixel(row);
-      lower = (sample_y[3:0] == 4'd0) ? upper : clamp_pixel(row + 10'sd1);
       top[i] = (upper > head_last_row) ? head_last_row : upper;
-      bottom[i] = (lower > head_last_row) ? head_last_row : lower;
+      weight_x[i] = ((column >= 10'sd0) && (column < 10'sd255)) ? sample_x[3:0] : 4'd0;
+      weight_y[i] = ((row >= 10'sd0) && (row < $signed({2'b00, head_last_row}))) ? sample_y[3:0] : 4'd0;
     end
   end
 
   // source stage
   logic [3:0][7:0] source_top;
-  logic [3:0][7:0] source_bottom;
   logic [3:0][7:0] source_left;
-  logic [3:0][7:0] source_right;
   logic [3:0][3:0] source_weight_x;
   logic [3:0][3:0] source_weight_y;
 
@@ -128,14 +116,10 @@ module moco_warp_decode (
   always_ff @(posedge clk) begin
     if (head_move) begin
       source_top <= top;
-      source_bottom <= bottom;
       source_left <= left;
-      source_right <= right;
       source_weight_x <= weight_x;
       source_weight_y <= weight_y;
       entry_frame <= head_frame;
-      entry_row <= head_row;
-      entry_beat <= head_beat;
     end
   end
 
@@ -147,7 +131,7 @@ module moco_warp_decode (
   assign lower_pair = (source_top[3] < source_top[2]) ? source_top[3] : source_top[2];
   assign entry_base_row = (lower_pair < upper_pair) ? lower_pair : upper_pair;
   assign entry_base_word = source_left[0][7:3];
-  assign entry_shift = {modulo_three(entry_base_word), source_left[0][2:0]};
+  assign entry_column = source_left[0][2:0];
 
   logic [3:0][7:0] top_offset;
   logic [3:0][7:0] bottom_offset;
@@ -159,25 +143,31 @@ module moco_warp_decode (
     for (int i = 0; i < 4; i++) begin
       logic [2:0] rows;
       logic [1:0] words;
+      logic [7:0] right;
       logic       left_next;
       logic       right_next;
+      right = source_left[i] + 8'(source_weight_x[i] != 4'd0);
       top_offset[i] = source_top[i] - entry_base_row;
-      bottom_offset[i] = source_bottom[i] - entry_base_row;
+      bottom_offset[i] = top_offset[i] + 8'(source_weight_y[i] != 4'd0);
       left_offset[i] = source_left[i] - source_left[0];
-      right_offset[i] = source_right[i] - source_left[0];
+      right_offset[i] = right - source_left[0];
       for (int j = 0; j < 3; j++) begin
         rows[j] = (top_offset[i] == 8'(j)) || (bottom_offset[i] == 8'(j));
       end
       left_next = (source_left[i][7:3] != entry_base_word);
-      right_next = (source_right[i][7:3] != entry_base_word);
+      right_next = (right[7:3] != entry_base_word);
       words = {left_next || right_next, !left_next || !right_next};
       for (int j = 0; j < 3; j++) begin
         entry_need[2*j +: 2] = entry_need[2*j +: 2] | (rows[j] ? words : 2'b00);
       end
-      entry_taps[17*i +: 17] = {top_offset[i][0], bottom_offset[i][1:0], left_offset[i][2:0],
-                                right_offset[i][2:0], source_weight_x[i], source_weight_y[i]};
     end
   end
+
+  // taps: pixel 0 starts the beat's columns, so it has no column offset
+  assign entry_taps = {top_offset[3][0], left_offset[3][2:0], source_weight_x[3], source_weight_y[3],
+                       top_offset[2][0], left_offset[2][2:0], source_weight_x[2], source_weight_y[2],
+                       top_offset[1][0], left_offset[1][2:0], source_weight_x[1], source_weight_y[1],
+                       top_offset[0][0], source_weight_x[0], source_weight_y[0]};
 
   // a beat spans at most three rows and six columns at the specification's gradient limit
   logic span_fits;

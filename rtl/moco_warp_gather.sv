@@ -2,31 +2,29 @@
 //
 // Every macro output is captured in a register, and a fetched word moves from
 // there into its place in the row windows: window r mod 4, place w mod 3 for
-// word w of row r. A beat reads its three rows from the windows, turns each so
-// that its first source column comes first, and picks the four taps of each
-// pixel from the turned rows.
+// word w of row r. For a beat, each window first gives the six bytes from the
+// beat's first source column on, and the beat's three rows are then taken
+// from those, so that the wide selects work on six bytes a window. Each pixel
+// picks its upper and lower row and its byte pair from them.
 module moco_warp_gather (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
 
-  input  logic [3:0][63:0] rb_dout,
-  input  logic [3:0]       landing_valid,
-  input  logic [3:0]       landing_high,
-  input  logic [3:0][1:0]  landing_position,
+  input  logic [3:0][63:0]     rb_dout,
+  input  logic [3:0]           landing_valid,
+  input  logic [3:0]           landing_high,
+  input  logic [3:0][1:0]      landing_position,
 
-  input  logic             beat_valid,
-  input  logic             beat_sof,
-  input  logic             beat_eol,
-  input  logic [1:0]       beat_base,
-  input  logic [4:0]       beat_shift,
-  input  logic [67:0]      beat_taps,
+  input  logic                 beat_valid,
+  input  logic [1:0]           beat_base,
+  input  logic [1:0]           beat_place,
+  input  logic [2:0]           beat_column,
+  input  logic [44:0]          beat_taps,
 
-  output logic             gathered_valid,
-  output logic             gathered_sof,
-  output logic             gathered_eol,
+  output logic                 gathered_valid,
   output logic [3:0][3:0][7:0] gathered_taps,
-  output logic [3:0][3:0]  gathered_weight_x,
-  output logic [3:0][3:0]  gathered_weight_y
+  output logic [3:0][3:0]      gathered_weight_x,
+  output logic [3:0][3:0]      gathered_weight_y
 );
 
   // fetched words: access and capture stages
@@ -74,23 +72,20 @@ module moco_warp_gather (
 
   // beat through the access and capture stages
   logic        access_beat_valid;
-  logic        access_sof;
-  logic        access_eol;
   logic [1:0]  access_base;
-  logic [4:0]  access_shift;
-  logic [67:0] access_taps;
+  logic [1:0]  access_place;
+  logic [2:0]  access_column;
+  logic [44:0] access_taps;
   logic        capture_beat_valid;
-  logic        capture_sof;
-  logic        capture_eol;
   logic [1:0]  capture_base;
-  logic [4:0]  capture_shift;
-  logic [67:0] capture_taps;
+  logic [1:0]  capture_place;
+  logic [2:0]  capture_column;
+  logic [44:0] capture_taps;
   logic        select_valid;
-  logic        select_sof;
-  logic        select_eol;
   logic [1:0]  select_base;
-  logic [4:0]  select_shift;
-  logic [67:0] select_taps;
+  logic [1:0]  select_place;
+  logic [2:0]  select_column;
+  logic [44:0] select_taps;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,24 +100,21 @@ module moco_warp_gather (
   end
 
   always_ff @(posedge clk) begin
-    access_sof <= beat_sof;
-    access_eol <= beat_eol;
     access_base <= beat_base;
-    access_shift <= beat_shift;
+    access_place <= beat_place;
+    access_column <= beat_column;
     access_taps <= beat_taps;
-    capture_sof <= access_sof;
-    capture_eol <= access_eol;
     capture_base <= access_base;
-    capture_shift <= access_shift;
+    capture_place <= access_place;
+    capture_column <= access_column;
     capture_taps <= access_taps;
-    select_sof <= capture_sof;
-    select_eol <= capture_eol;
     select_base <= capture_base;
-    select_shift <= capture_shift;
+    select_place <= capture_place;
+    select_column <= capture_column;
     select_taps <= capture_taps;
   end
 
-  // the beat's three rows, from its first source column on
+  // six bytes of each window from the beat's first source column on
   function automatic logic [63:0] word_at(input logic [2:0][63:0] words, input logic [1:0] place);
     case (place)
       2'd0: return words[0];
@@ -131,57 +123,71 @@ module moco_warp_gather (
     endcase
   endfunction
 
-  function automatic logic [7:0] byte_at(input logic [5:0][7:0] bytes, input logic [2:0] column);
-    case (column)
-      3'd0: return bytes[0];
-      3'd1: return bytes[1];
-      3'd2: return bytes[2];
-      3'd3: return bytes[3];
-      3'd4: return bytes[4];
-      default: return bytes[5];
-    endcase
-  endfunction
+  logic [1:0]           next_place;
+  logic [3:0][5:0][7:0] turned;
 
-  logic [2:0][5:0][7:0] turned;
+  assign next_place = (select_place == 2'd2) ? 2'd0 : select_place + 2'd1;
 
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      logic [1:0]            place;
-      logic [1:0]            next_place;
-      logic [2:0][63:0]      words;
-      logic [1:0][7:0][7:0]  pair;
-      words = window[select_base + 2'(j)];
-      place = select_shift[4:3];
-      next_place = (place == 2'd2) ? 2'd0 : place + 2'd1;
-      pair = {word_at(words, next_place), word_at(words, place)};
+    for (int q = 0; q < 4; q++) begin
+      logic [15:0][7:0] pair;
+      pair = {word_at(window[q], next_place), word_at(window[q], select_place)};
       for (int k = 0; k < 6; k++) begin
-        logic [3:0] column;
-        column = 4'(select_shift[2:0]) + 4'(k);
-        turned[j][k] = pair[column[3]][column[2:0]];
+        turned[q][k] = pair[4'(select_column) + 4'(k)];
       end
     end
   end
 
-  // four taps of each pixel
+  // the beat's three rows
+  logic [2:0][5:0][7:0] rows;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      rows[j] = turned[select_base + 2'(j)];
+    end
+  end
+
+  // Four taps of each pixel. A zero weight marks a second tap on the same
+  // pixel, so the upper row and the left byte are taken again.
+  function automatic logic [1:0][7:0] pair_at(input logic [5:0][7:0] bytes, input logic [2:0] column);
+    case (column)
+      3'd0: return bytes[1:0];
+      3'd1: return bytes[2:1];
+      3'd2: return bytes[3:2];
+      3'd3: return bytes[4:3];
+      default: return bytes[5:4];
+    endcase
+  endfunction
+
+  logic [3:0]           top;
+  logic [3:0][2:0]      left;
+  logic [3:0][3:0]      weight_x;
+  logic [3:0][3:0]      weight_y;
   logic [3:0][3:0][7:0] taps;
 
   always_comb begin
+    {top[3], left[3], weight_x[3], weight_y[3], top[2], left[2], weight_x[2], weight_y[2],
+     top[1], left[1], weight_x[1], weight_y[1], top[0], weight_x[0], weight_y[0]} = select_taps;
+    left[0] = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      logic            top;
-      logic [1:0]      bottom;
-      logic [2:0]      left;
-      logic [2:0]      right;
+      logic [5:0][7:0] upper;
       logic [5:0][7:0] lower;
-      {top, bottom, left, right} = select_taps[17 * i + 8 +: 9];
-      case (bottom)
-        2'd0: lower = turned[0];
-        2'd1: lower = turned[1];
-        default: lower = turned[2];
-      endcase
-      taps[i][0] = byte_at(turned[top], left);
-      taps[i][1] = byte_at(turned[top], right);
-      taps[i][2] = byte_at(lower, left);
-      taps[i][3] = byte_at(lower, right);
+      logic [1:0][7:0] upper_pair;
+      logic [1:0][7:0] lower_pair;
+      logic            right;
+      upper = top[i] ? rows[1] : rows[0];
+      if (weight_y[i] == 4'd0) begin
+        lower = upper;
+      end else begin
+        lower = top[i] ? rows[2] : rows[1];
+      end
+      upper_pair = pair_at(upper, left[i]);
+      lower_pair = pair_at(lower, left[i]);
+      right = (weight_x[i] != 4'd0);
+      taps[i][0] = upper_pair[0];
+      taps[i][1] = upper_pair[right];
+      taps[i][2] = lower_pair[0];
+      taps[i][3] = lower_pair[right];
     end
   end
 
@@ -194,13 +200,9 @@ module moco_warp_gather (
   end
 
   always_ff @(posedge clk) begin
-    gathered_sof <= select_sof;
-    gathered_eol <= select_eol;
     gathered_taps <= taps;
-    for (int i = 0; i < 4; i++) begin
-      gathered_weight_x[i] <= select_taps[17 * i + 4 +: 4];
-      gathered_weight_y[i] <= select_taps[17 * i +: 4];
-    end
+    gathered_weight_x <= weight_x;
+    gathered_weight_y <= weight_y;
   end
 
 endmodule

@@ -15,19 +15,16 @@ module moco_warp_schedule (
   input  logic             entry_valid,
   output logic             entry_take,
   input  logic [1:0]       entry_frame,
-  input  logic [7:0]       entry_row,
-  input  logic [5:0]       entry_beat,
   input  logic [7:0]       entry_base_row,
   input  logic [4:0]       entry_base_word,
   input  logic [5:0]       entry_need,
-  input  logic [4:0]       entry_shift,
-  input  logic [67:0]      entry_taps,
+  input  logic [2:0]       entry_column,
+  input  logic [44:0]      entry_taps,
 
   input  logic             credit,
   output logic             issue,
-  output logic [1:0]       issue_frame,
-  output logic [7:0]       issue_row,
-  output logic [5:0]       issue_beat,
+  output logic [1:0]       next_frame,
+  output logic [7:0]       next_row,
 
   output logic [3:0]       fetch_bank,
   input  logic [3:0]       forced_bank,
@@ -44,33 +41,42 @@ module moco_warp_schedule (
   output logic [3:0][1:0]  landing_position,
 
   output logic             beat_valid,
-  output logic             beat_sof,
-  output logic             beat_eol,
   output logic [1:0]       beat_base,
-  output logic [4:0]       beat_shift,
-  output logic [67:0]      beat_taps
+  output logic [1:0]       beat_place,
+  output logic [2:0]       beat_column,
+  output logic [44:0]      beat_taps
 );
 
   function automatic logic [1:0] modulo_three(input logic [4:0] value);
     return 2'(value % 5'd3);
   endfunction
 
+  function automatic logic [3:0] third(input logic [4:0] value);
+    return 4'(value / 5'd3);
+  endfunction
+
   // look-ahead, entry 0 oldest
   logic [3:0]        ahead_valid;
   logic [3:0][1:0]   ahead_frame;
-  logic [3:0][7:0]   ahead_row;
-  logic [3:0][5:0]   ahead_beat;
   logic [3:0][7:0]   ahead_base_row;
   logic [3:0][4:0]   ahead_base_word;
   logic [3:0][5:0]   ahead_need;
-  logic [3:0][4:0]   ahead_shift;
-  logic [3:0][67:0]  ahead_taps;
 
-  // window tags: row of each window, and the word at each of its three places
+  // taps of the look-ahead beats, in order of arrival
+  logic [3:0][47:0]  tap_store;
+  logic [1:0]        tap_write;
+  logic [1:0]        tap_read;
+
+  // frame, row and beat of the oldest beat
+  logic [5:0]        next_beat;
+
+  // Window tags: window q holds a row whose two low bits are q, and place p a
+  // word w with w mod 3 = p, so the tags keep only the frame with row[7:2],
+  // and w / 3.
   logic [3:0]        window_valid;
-  logic [3:0][9:0]   window_row;
+  logic [3:0][7:0]   window_tag;
   logic [3:0][2:0]   place_valid;
-  logic [3:0][2:0][4:0] place_word;
+  logic [3:0][2:0][3:0] place_tag;
 
   // the six words of each beat, row offset major
   logic [17:0]       item_need;
@@ -81,22 +87,49 @@ module moco_warp_schedule (
   logic [17:0]       item_blocked;
   logic [17:0]       item_request;
 
+  // presence, from a row match for each beat and window and a word match for
+  // each of the beat's two words and window
+  logic [2:0][3:0]      row_hit;
+  logic [2:0][1:0][3:0] word_hit;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [7:0] same_tag;
+      logic [7:0] next_tag;
+      same_tag = {ahead_frame[k], ahead_base_row[k][7:2]};
+      next_tag = {ahead_frame[k], ahead_base_row[k][7:2] + 6'd1};
+      for (int q = 0; q < 4; q++) begin
+        if (2'(q) >= ahead_base_row[k][1:0]) begin
+          row_hit[k][q] = window_valid[q] && (window_tag[q] == same_tag);
+        end else begin
+          row_hit[k][q] = window_valid[q] && (window_tag[q] == next_tag);
+        end
+      end
+      for (int m = 0; m < 2; m++) begin
+        logic [4:0] word;
+        logic [1:0] place;
+        word = ahead_base_word[k] + 5'(m);
+        place = modulo_three(word);
+        for (int q = 0; q < 4; q++) begin
+          word_hit[k][m][q] = place_valid[q][place] && (place_tag[q][place] == third(word));
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       for (int j = 0; j < 3; j++) begin
         for (int m = 0; m < 2; m++) begin
           int n;
           logic [1:0] window;
-          logic [1:0] place;
           n = 6 * k + 2 * j + m;
           item_need[n] = ahead_valid[k] && ahead_need[k][2 * j + m];
           item_row[n] = {ahead_frame[k], ahead_base_row[k] + 8'(j)};
           item_word[n] = ahead_base_word[k] + 5'(m);
           item_bank[n] = {item_row[n][0], item_row[n][1] ^ item_word[n][0]};
           window = item_row[n][1:0];
-          place = modulo_three(item_word[n]);
-          item_present[n] = window_valid[window] && (window_row[window] == item_row[n])
-                            && place_valid[window][place] && (place_word[window][place] == item_word[n]);
+          item_present[n] = row_hit[k][window] && word_hit[k][m][window];
         end
       end
     end
@@ -170,11 +203,24 @@ module moco_warp_schedule (
   logic started;
 
   assign complete = &(~item_need[5:0] | item_present[5:0] | item_granted[5:0]);
-  assign started = ahead_valid[2] || !(entry_valid || ahead_valid[3]) || (ahead_beat[0] != 6'd0);
+  assign started = ahead_valid[2] || !(entry_valid || ahead_valid[3]) || (next_beat != 6'd0);
   assign issue = ahead_valid[0] && complete && credit && started;
-  assign issue_frame = ahead_frame[0];
-  assign issue_row = ahead_row[0];
-  assign issue_beat = ahead_beat[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_frame <= 2'd0;
+      next_row <= 8'd0;
+      next_beat <= 6'd0;
+    end else if (issue) begin
+      next_beat <= next_beat + 6'd1;
+      if (next_beat == 6'd63) begin
+        next_row <= next_row + 8'd1;
+        if (next_row == 8'd255) begin
+          next_frame <= next_frame + 2'd1;
+        end
+      end
+    end
+  end
 
   logic [2:0] kept;
 
@@ -195,23 +241,31 @@ module moco_warp_schedule (
     for (int k = 0; k < 4; k++) begin
       if (entry_take && (3'(k) == kept)) begin
         ahead_frame[k] <= entry_frame;
-        ahead_row[k] <= entry_row;
-        ahead_beat[k] <= entry_beat;
         ahead_base_row[k] <= entry_base_row;
         ahead_base_word[k] <= entry_base_word;
         ahead_need[k] <= entry_need;
-        ahead_shift[k] <= entry_shift;
-        ahead_taps[k] <= entry_taps;
       end else if (issue && k < 3) begin
         ahead_frame[k] <= ahead_frame[k + 1];
-        ahead_row[k] <= ahead_row[k + 1];
-        ahead_beat[k] <= ahead_beat[k + 1];
         ahead_base_row[k] <= ahead_base_row[k + 1];
         ahead_base_word[k] <= ahead_base_word[k + 1];
         ahead_need[k] <= ahead_need[k + 1];
-        ahead_shift[k] <= ahead_shift[k + 1];
-        ahead_taps[k] <= ahead_taps[k + 1];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_write <= 2'd0;
+      tap_read <= 2'd0;
+    end else begin
+      tap_write <= tap_write + 2'(entry_take);
+      tap_read <= tap_read + 2'(issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_take) begin
+      tap_store[tap_write] <= {entry_column, entry_taps};
     end
   end
 
@@ -225,27 +279,27 @@ module moco_warp_schedule (
       for (int q = 0; q < 4; q++) begin
         logic       low_hit;
         logic       high_hit;
-        logic [9:0] row;
+        logic [7:0] tag;
         logic       retag;
         low_hit = fetch_bank[2 * (q % 2)] && (grant_row[2 * (q % 2)][1] == 1'(q / 2));
         high_hit = fetch_bank[2 * (q % 2) + 1] && (grant_row[2 * (q % 2) + 1][1] == 1'(q / 2));
-        row = low_hit ? grant_row[2 * (q % 2)] : grant_row[2 * (q % 2) + 1];
-        retag = !window_valid[q] || (window_row[q] != row);
+        tag = low_hit ? grant_row[2 * (q % 2)][9:2] : grant_row[2 * (q % 2) + 1][9:2];
+        retag = !window_valid[q] || (window_tag[q] != tag);
         if (low_hit || high_hit) begin
           window_valid[q] <= 1'b1;
-          window_row[q] <= row;
+          window_tag[q] <= tag;
           for (int p = 0; p < 3; p++) begin
             if (low_hit && (modulo_three(grant_word[2 * (q % 2)]) == 2'(p))) begin
               place_valid[q][p] <= 1'b1;
-              place_word[q][p] <= grant_word[2 * (q % 2)];
+              place_tag[q][p] <= third(grant_word[2 * (q % 2)]);
             end else if (high_hit && (modulo_three(grant_word[2 * (q % 2) + 1]) == 2'(p))) begin
               place_valid[q][p] <= 1'b1;
-              place_word[q][p] <= grant_word[2 * (q % 2) + 1];
+              place_tag[q][p] <= third(grant_word[2 * (q % 2) + 1]);
             end else if (retag) begin
               place_valid[q][p] <= 1'b0;
             end
           end
-        end else if (entry_take && (window_row[q][9:8] == entry_frame + 2'd1)) begin
+        end else if (entry_take && (window_tag[q][7:6] == entry_frame + 2'd1)) begin
           window_valid[q] <= 1'b0;
         end
       end
@@ -287,13 +341,9 @@ module moco_warp_schedule (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      beat_sof <= (ahead_row[0] == 8'd0) && (ahead_beat[0] == 6'd0);
-      beat_eol <= (ahead_beat[0] == 6'd63);
-      beat_base <= ahead_base_row[0][1:0];
-      beat_shift <= ahead_shift[0];
-      beat_taps <= ahead_taps[0];
-    end
+    beat_base <= ahead_base_row[0][1:0];
+    beat_place <= modulo_three(ahead_base_word[0]);
+    {beat_column, beat_taps} <= tap_store[tap_read];
   end
 
   // a write never meets a fetch on its bank
