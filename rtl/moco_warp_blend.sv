@@ -1,9 +1,8 @@
 // Bilinear blend of the warp
 //
-// The blend is split by axis, each step in the form a + w (b - a) with the
-// tap a counted 16 times, which gives exactly the four weighted products of
-// the specification: each pair of taps is blended along x in one stage, and
-// the two pairs along y with the rounding in the next.
+// The blend is split by axis, which gives exactly the four weighted products
+// of the specification: each pair of taps is blended along x in one stage,
+// and the two pairs along y with the rounding in the next.
 module moco_warp_blend (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -17,11 +16,13 @@ module moco_warp_blend (
   output logic [31:0]          result_data
 );
 
+  function automatic logic [4:0] complement(input logic [3:0] weight);
+    return 5'd16 - 5'(weight);
+  endfunction
+
   function automatic logic [11:0] along_x(input logic [7:0] first, input logic [7:0] second,
                                           input logic [3:0] weight);
-    logic [11:0] difference;
-    difference = {4'd0, second} - {4'd0, first};
-    return {first, 4'd0} + difference * {8'd0, weight};
+    return 12'(complement(weight)) * 12'(first) + 12'(weight) * 12'(second);
   endfunction
 
   // along x
@@ -48,9 +49,8 @@ module moco_warp_blend (
   // along y, with rounding
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [15:0] difference;
-      difference = {4'd0, lower[i]} - {4'd0, upper[i]};
-      result_data[8 * i +: 8] = 8'(({upper[i], 4'd0} + difference * {12'd0, weight_y[i]} + 16'd128) >> 8);
+      result_data[8 * i +: 8] = 8'((16'(complement(weight_y[i])) * 16'(upper[i])
+                                    + 16'(weight_y[i]) * 16'(lower[i]) + 16'd128) >> 8);
     end
   end
 
