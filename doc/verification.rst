@@ -271,7 +271,11 @@ draw from ``+seed=N`` (1 by default). A run passes when every output beat and
 record matched, the last expected beat and the last expected record of the
 final section arrived, and no protocol check failed. It then prints
 ``BENCH PASS`` as its last line, and otherwise ``BENCH FAIL`` followed by an
-``$error``.
+``$error``. When ``rec_ready`` was held low or ``rec_rst_n`` asserted in the
+final section, its last records can be dropped for good (a full FIFO drops
+the newest record), so the run then ends once every beat has arrived and the
+record port has been idle with ``rec_ready`` high for 256 ``rec_clk``
+cycles.
 
 Every input is changed at the falling edge of its clock and every output is
 sampled there, so that no run depends on the order of events at the rising
@@ -372,8 +376,57 @@ errors of the run.
 
 A few points of the case format are settled by the testbench as follows. An
 idle word adds its cycles after any pacing wait. The ``rec_ready`` hold of
-mode 1 starts after the next record with ``rec_last`` is taken and lasts
-N x 1024 ``rec_clk`` cycles. A record that does not match in its section is
+mode 1 starts, like that of ``out_ready``, at the next output row boundary
+and lasts N x 1024 ``clk`` cycles. A record that does not match in its section is
 matched in the next one once that section's ``rst_n`` has been asserted. The
 case files may hold up to 524,288 words for stim.hex and exp_out.hex and
 16,384 for exp_rec.hex.
+
+Results
+~~~~~~~
+
+The runs below were made with the RTL at commit 27ffc49 (all units in, 16
+lanes), built as the sign-off does it (``verilator --binary --timing -j 4``,
+with the PDK's cell and SRAM models). Every run passes. The times are wall
+clock on a shared 15-core machine and vary with its load.
+
+.. table:: Testbench runs in Verilator
+
+   ===================  ============  ========  ========================================
+   run                  clk cycles    seconds   figures
+   ===================  ============  ========  ========================================
+   ``workload``         2,144,899     38.3      band_cycles 78,938, no stalls
+   ``notemplate``       40,576        0.7
+   ``constant``         1,119,608     21.7
+   ``slopes``           1,119,608     25.5      out_row_stalls 0
+   ``packets``          1,123,929     23.2
+   ``short``            617,949       12.0
+   ``resets``           575,046       9.6
+   ``backpressure``     2,687,820     50.5      template hold-off 155,541
+   ``flat``             1,119,610     21.5
+   ``template_timing``  1,829,748     35.7      template hold-off 74,928
+   ``edges``            1,119,610     23.4
+   total                13,498,403    262
+   ===================  ============  ========  ========================================
+
+The runs take 262 s together, far above the 40 s that the sign-off allows
+for all of them. The design simulates at about 50,000 cycles a second. With
+a pass-through stand-in in place of the design the testbench alone costs
+about 2 us a cycle, so most of the time is the design's, and a profile puts
+about 40% of it in the simulator's trigger evaluation for the design's
+gated clocks. A frame with a template needs about 550,000 cycles of
+registration at 16 lanes, so the budget holds fewer than four such frames in
+all at this speed. This is still open.
+
+Under the four-state simulator (``poppy sim``), ``notemplate`` passes in
+6.3 s and ``resets`` in 55 s, six to nine times slower than Verilator. The
+SRAM models' hold checks report violations at every access in these
+zero-delay runs (1,528 warnings in ``resets``), which do not change any
+result.
+
+A run must be able to fail. ``notemplate`` was run against a copy of its
+expected files in which one output beat (beat 20,000) and one record (word
+49) had a bit flipped. It reported the record as not expected, the next
+record as skipping one expected record with ``rec_ready`` high and a
+``dropped`` field of 0, and the output beat with the expected and the seen
+data, and ended with ``BENCH FAIL``.
