@@ -368,10 +368,12 @@ Checks
 
 Every run prints ``FIGURE in_row_stalls``, ``FIGURE out_row_stalls`` and, once
 a band's last record has been timed, ``FIGURE band_cycles`` (the worst band,
-from the last beat of raw row 32k + 63 to its ``rec_last`` record). A run that
-sends a template also prints ``FIGURE template_holdoff_cycles``, the longest
-time that ``pix_ready`` was low before a template payload. The last line of
-the summary before the verdict gives the cycles, beats, records, resets and
+from the last beat of raw row 32k + 63 to its ``rec_last`` record). The
+``template_timing`` run also prints ``FIGURE template_holdoff_cycles``, the
+longest time that ``pix_ready`` was low before a template payload. Other runs
+give that time only in their summary line, since the sign-off takes a figure
+from the workload or else from the first run that prints it. The summary line
+before the verdict gives the cycles, beats, records, resets, hold-off and
 errors of the run.
 
 A few points of the case format are settled by the testbench as follows. An
