@@ -583,22 +583,45 @@ module moco_correlator #(
 
   logic                   read_active;
   logic [LANES:0][26:0]   lane_score;
+  logic                   product_clk;
+  logic                   accumulate_clk;
+  logic                   score_clk;
+
+  // one gate per stage serves every lane
+  moco_clock_gate product_gate (
+    .clk       (clk),
+    .enable    (stage1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  moco_clock_gate accumulate_gate (
+    .clk       (clk),
+    .enable    (stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clk)
+  );
+
+  moco_clock_gate score_gate (
+    .clk       (clk),
+    .enable    (score_load || read_active),
+    .scan_en   (scan_en),
+    .gated_clk (score_clk)
+  );
 
   assign lane_score[LANES] = 27'd0;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     moco_correlator_lane lane (
-      .clk               (clk),
-      .scan_en           (scan_en),
-      .patch_pixel       (stage1_pixel),
-      .template_pixel    (pick[l]),
-      .product_enable    (stage1_valid),
-      .accumulate_enable (stage2_valid),
-      .accumulate_first  (stage2_first),
-      .score_load        (score_load),
-      .score_shift       (read_active),
-      .score_next        (lane_score[l+1]),
-      .score             (lane_score[l])
+      .product_clk      (product_clk),
+      .accumulate_clk   (accumulate_clk),
+      .score_clk        (score_clk),
+      .patch_pixel      (stage1_pixel),
+      .template_pixel   (pick[l]),
+      .accumulate_first (stage2_first),
+      .score_load       (score_load),
+      .score_next       (lane_score[l+1]),
+      .score            (lane_score[l])
     );
   end
 

@@ -1,47 +1,22 @@
-// Correlator lane: product, accumulator and score register of one shift
+// Correlator lane: product, accumulator and score register of one shift, on the
+// correlator's shared gated clocks
 
 module moco_correlator_lane (
-  input  logic              clk,
-  input  logic              scan_en,
+  input  logic              product_clk,
+  input  logic              accumulate_clk,
+  input  logic              score_clk,
   input  logic signed [8:0] patch_pixel,
   input  logic [7:0]        template_pixel,
-  input  logic              product_enable,
-  input  logic              accumulate_enable,
   input  logic              accumulate_first,
   input  logic              score_load,
-  input  logic              score_shift,
   input  logic [26:0]       score_next,
   output logic [26:0]       score
 );
 
-  logic              product_clk;
-  logic              accumulate_clk;
-  logic              score_clk;
   logic signed [16:0] product_full;
   logic signed [16:0] product;
   logic signed [26:0] accumulator;
   logic [26:0]        score_register;
-
-  moco_clock_gate product_gate (
-    .clk       (clk),
-    .enable    (product_enable),
-    .scan_en   (scan_en),
-    .gated_clk (product_clk)
-  );
-
-  moco_clock_gate accumulate_gate (
-    .clk       (clk),
-    .enable    (accumulate_enable),
-    .scan_en   (scan_en),
-    .gated_clk (accumulate_clk)
-  );
-
-  moco_clock_gate score_gate (
-    .clk       (clk),
-    .enable    (score_load || score_shift),
-    .scan_en   (scan_en),
-    .gated_clk (score_clk)
-  );
 
   // multiply stage
   assign product_full = patch_pixel * $signed({1'b0, template_pixel});
