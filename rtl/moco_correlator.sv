@@ -408,14 +408,32 @@ module moco_correlator #(
     end
   end
 
-  // template row windows
+  // template row windows, stepped by gates that all windows share
   logic [WINDOWS-1:0][12:0][7:0] window_pixels;
+  logic                          window_clk;
+  logic                          feed_clk;
+
+  moco_clock_gate window_gate (
+    .clk       (clk),
+    .enable    (go),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  moco_clock_gate feed_gate (
+    .clk       (clk),
+    .enable    (go && (compute_column == 5'd0 || compute_column[2:0] == 3'd1)),
+    .scan_en   (scan_en),
+    .gated_clk (feed_clk)
+  );
 
   for (genvar r = 0; r < WINDOWS; r++) begin : gen_window
     moco_correlator_window template_window (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
+      .window_clk  (window_clk),
+      .feed_clk    (feed_clk),
       .reserve     (fetch_issue && fetch_window == WINDOW_BITS'(r)),
       .arrive      (fetch_held_valid && fetch_held_window == WINDOW_BITS'(r)),
       .arrive_data (template_data),

@@ -11,6 +11,8 @@ module moco_correlator_window (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             window_clk,
+  input  logic             feed_clk,
   input  logic             reserve,
   input  logic             arrive,
   input  logic [63:0]      arrive_data,
@@ -68,37 +70,43 @@ module moco_correlator_window (
   logic [63:0] middle;
   logic [63:0] tail;
   logic [2:0]  entry_enable;
-  logic [2:0]  entry_clk;
+  logic        queue_clk;
 
   for (genvar i = 0; i < 3; i++) begin : gen_entry
     assign entry_enable[i] = consumed != 2'd0 || (arrive && kept == 2'(i));
-
-    moco_clock_gate entry_gate (
-      .clk       (clk),
-      .enable    (entry_enable[i]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk[i])
-    );
   end
 
-  always_ff @(posedge entry_clk[0]) begin
-    if (consumed == 2'd1 && present >= 2'd2)
-      head <= middle;
-    else if (consumed == 2'd2 && present == 2'd3)
-      head <= tail;
-    else
-      head <= arrive_data;
+  // one gate for the queue, each entry then loads on its own enable
+  moco_clock_gate queue_gate (
+    .clk       (clk),
+    .enable    (consumed != 2'd0 || arrive),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (entry_enable[0]) begin
+      if (consumed == 2'd1 && present >= 2'd2)
+        head <= middle;
+      else if (consumed == 2'd2 && present == 2'd3)
+        head <= tail;
+      else
+        head <= arrive_data;
+    end
   end
 
-  always_ff @(posedge entry_clk[1]) begin
-    if (consumed == 2'd1 && present == 2'd3)
-      middle <= tail;
-    else
-      middle <= arrive_data;
+  always_ff @(posedge queue_clk) begin
+    if (entry_enable[1]) begin
+      if (consumed == 2'd1 && present == 2'd3)
+        middle <= tail;
+      else
+        middle <= arrive_data;
+    end
   end
 
-  always_ff @(posedge entry_clk[2]) begin
-    tail <= arrive_data;
+  always_ff @(posedge queue_clk) begin
+    if (entry_enable[2])
+      tail <= arrive_data;
   end
 
   // sliding window and its feed word
@@ -106,8 +114,6 @@ module moco_correlator_window (
   logic [63:0]      feed;
   logic [2:0]       feed_byte;
   logic [7:0]       next_pixel;
-  logic             window_clk;
-  logic             feed_clk;
 
   assign feed_byte = column[2:0] - 3'd2;
 
@@ -119,20 +125,8 @@ module moco_correlator_window (
       next_pixel = feed[8*feed_byte +: 8];
   end
 
-  moco_clock_gate window_gate (
-    .clk       (clk),
-    .enable    (go),
-    .scan_en   (scan_en),
-    .gated_clk (window_clk)
-  );
-
-  moco_clock_gate feed_gate (
-    .clk       (clk),
-    .enable    (go && (turn || refill)),
-    .scan_en   (scan_en),
-    .gated_clk (feed_clk)
-  );
-
+  // window_clk runs on go and feed_clk on go at a turn or a refill, from
+  // gates that the correlator shares among its windows
   always_ff @(posedge window_clk) begin
     if (turn) begin
       for (int i = 0; i < 6; i++) begin
