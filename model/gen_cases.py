@@ -26,6 +26,13 @@ REC_RESET_CYCLES = 4
 ERROR_GAP = 256
 SHORT_ROWS = 72
 
+# out_ready hold in backpressure, in units of 1024 cycles, longer than a
+# band's registration at 12 lanes (107,520 cycles)
+OUT_HOLD = 128
+
+# wait for band 0 of a frame cut by a reset, a band at 12 lanes with margin
+BAND_WAIT = 120000
+
 
 # Random numbers
 #
@@ -129,15 +136,6 @@ def smooth_motion(rng, amplitude):
     return fields
 
 
-def shear(slopes, phases):
-    """Vertical shift that grows along x, slope and phase set at each band centre."""
-    y, x = grid()
-    centres = 32.0 * np.arange(mm.BANDS) + 32.0
-    slope = np.interp(y, centres, slopes)
-    phase = np.interp(y, centres, phases)
-    return slope * (x - 128.0) + phase, np.zeros_like(x)
-
-
 # Stimulus
 
 class Stimulus:
@@ -221,9 +219,8 @@ def case_workload():
     s = Stimulus()
     s.template(scene.template())
     s.pacing(ROW_PACING_100FPS)
-    for _ in range(2):
-        dy, dx = smooth_motion(rng, 3.0)
-        s.frame(scene.image(dy, dx, rng, scene.activity(rng)))
+    dy, dx = smooth_motion(rng, 3.0)
+    s.frame(scene.image(dy, dx, rng, scene.activity(rng)))
     return s
 
 
@@ -239,23 +236,37 @@ def case_notemplate():
 
 def case_constant():
     rng = Random(103)
-    scene = Scene(3)
+    scene = Scene(3, flat_corner=72)
+    y, _ = grid()
+
+    # (2, -3) with noise above row 128, (0, 1) without noise below it
+    image = np.where(y < 128, scene.image(2.0, -3.0, rng), scene.image(0.0, 1.0))
+
     s = Stimulus()
+    s.config(mm.config_word(score_threshold=-1))
     s.template(scene.template())
-    s.frame(scene.image(2.0, -3.0, rng))
-    s.frame(scene.image(0.0, 1.0))
+    s.frame(image)
+    s.config(mm.CONFIG_RESET)
     return s
 
 
 def case_slopes():
     rng = Random(104)
     scene = Scene(4)
+    y, x = grid()
+    centres = 32.0 * np.arange(mm.BANDS) + 32.0
+
+    # The vertical shift rises along x up to column 128 and falls beyond it,
+    # so that every band has both directions at its own slope and phase.
+    slopes = [1 / 64, 1 / 32, 1 / 16, 3 / 32, 1 / 8, 1 / 8, 1 / 8]
+    phases = [0.0, 0.25, 0.5, 0.75, 0.125, 0.375, 0.625]
+    slope = np.interp(y, centres, slopes)
+    phase = np.interp(y, centres, phases)
+    shift_y = slope * (48.0 - np.abs(x - 128.0)) + phase
+
     s = Stimulus()
     s.template(scene.template())
-    rising = [1 / 64, 1 / 32, 1 / 16, 3 / 32, 1 / 8, 1 / 8, 1 / 8]
-    s.frame(scene.image(*shear(rising, [0.0, 0.25, 0.5, 0.75, 0.125, 0.375, 0.625]), rng))
-    falling = [-x for x in rising]
-    s.frame(scene.image(*shear(falling, [0.5, 0.875, 0.0, 0.625, 0.25, 0.75, 0.0625]), rng))
+    s.frame(scene.image(shift_y, np.zeros_like(x), rng))
     return s
 
 
@@ -263,12 +274,20 @@ def case_packets():
     rng = Random(105)
     scene = Scene(5)
     template = scene.template()
-    first = mm.config_word(smooth_en=1, record_en=0, max_shift=40)
-    second = mm.config_word(smooth_en=0, record_en=1, max_shift=10)
+    first = mm.config_word(smooth_en=1, record_en=0, max_shift=10)
+    second = mm.config_word(smooth_en=0, record_en=1, max_shift=40)
     unused = mm.config_word(smooth_en=0, record_en=0, max_shift=2, score_threshold=0x7FFFFF)
+    words = np.ascontiguousarray(template_image(template)).view("<u4").ravel().tolist()
     s = Stimulus()
 
-    # header faults
+    # The RTL unloads the template at any header of type 0x02, which the
+    # model does not, so this one comes before the template is loaded.
+    s.header(mm.TYPE_TEMPLATE, 16)
+    for n in range(16):
+        s.beat(mm.PKT | (mm.EOL if n == 15 else 0), 0xFFFFFFFF)
+    s.template(template)
+
+    # header faults, which leave the template loaded
     s.header(0x03, 1)
     s.beat(mm.PKT | mm.EOL, unused)
     s.header(mm.TYPE_CONFIG, 1, reserved=0x5A)
@@ -276,12 +295,22 @@ def case_packets():
     s.header(mm.TYPE_CONFIG, 2)
     s.beat(mm.PKT, unused)
     s.beat(mm.PKT | mm.EOL, unused)
-    s.header(mm.TYPE_TEMPLATE, 16)
-    for n in range(16):
-        s.beat(mm.PKT | (mm.EOL if n == 15 else 0), 0xFFFFFFFF)
+    s.config(first)
+    s.header(mm.TYPE_CONFIG, 1)
+    s.beat(mm.PKT, unused)
 
-    # payload faults
-    words = np.ascontiguousarray(template_image(template)).view("<u4").ravel().tolist()
+    # frame 0 with the template, records off
+    dy, dx = smooth_motion(rng, 3.0)
+    s.frame(scene.image(dy + 2.0, dx - 2.0, rng))
+    s.config(second)
+    s.idle(ERROR_GAP)
+    s.header(mm.TYPE_CONFIG, 1)
+    s.beat(mm.PKT, unused)
+
+    # payload faults, each of which leaves no template loaded
+    s.header(mm.TYPE_TEMPLATE, 4096)
+    for n in range(30):
+        s.beat(mm.PKT, words[n])
     s.header(mm.TYPE_TEMPLATE, 4096)
     for n in range(100):
         s.beat(mm.PKT | (mm.EOL if n == 99 else 0), words[n])
@@ -293,24 +322,11 @@ def case_packets():
     s.beat(0, 0x01010101)
     for n in range(3):
         s.beat(mm.EOL if n == 2 else 0, 0x02020202)
-    s.header(mm.TYPE_TEMPLATE, 4096)
-    for n in range(30):
-        s.beat(mm.PKT, words[n])
-    s.config(first)
-    s.header(mm.TYPE_CONFIG, 1)
-    s.beat(mm.PKT, unused)
     s.template(template, last_eol=False)
 
-    # the frames
-    s.template(template)
+    # frame 1 without a template, records on
     dy, dx = smooth_motion(rng, 3.0)
     s.frame(scene.image(dy, dx, rng))
-    s.config(second)
-    s.idle(ERROR_GAP)
-    s.header(mm.TYPE_CONFIG, 1)
-    s.beat(mm.PKT, unused)
-    dy, dx = smooth_motion(rng, 3.0)
-    s.frame(scene.image(dy + 2.0, dx - 2.0, rng))
     return s
 
 
@@ -327,8 +343,17 @@ def case_short():
     dy, dx = smooth_motion(rng, 2.0)
     s.frame(scene.image(dy, dx, rng), rows=40, extra_beats=20)
 
-    s.template(scene.template())
+    template = scene.template()
+    s.template(template)
     s.frame(scene.image(0.0, 0.0, rng), rows=0, extra_beats=20)
+
+    # The next frame's pix_sof cuts a template packet short, which unloads the
+    # template, so the last frame registers without one.
+    s.header(mm.TYPE_TEMPLATE, 4096)
+    words = np.ascontiguousarray(template_image(template)).view("<u4").ravel().tolist()
+    for n in range(100):
+        s.beat(mm.PKT, words[n])
+    s.loaded = False
     dy, dx = smooth_motion(rng, 2.0)
     s.frame(scene.image(dy, dx, rng), rows=100)
     s.config(mm.CONFIG_RESET)
@@ -351,8 +376,16 @@ def case_resets():
     s.template(template, payload_beats=2000)
     s.reset()
 
-    s.config(mm.config_word(max_shift=32))
+    # Configuration and template right after the reset. The frame is cut by
+    # the next reset once band 0 has had time to register at 12 lanes, so its
+    # records show both, the clamp at 8 included.
+    s.config(mm.config_word(max_shift=8))
     s.template(template)
+    dy, dx = smooth_motion(rng, 3.0)
+    s.frame(scene.image(dy, dx, rng), rows=80, extra_beats=10)
+    s.idle(BAND_WAIT)
+    s.reset()
+
     dy, dx = smooth_motion(rng, 3.0)
     image = scene.image(dy, dx, rng)
     s.frame(image, rows=150)
@@ -376,7 +409,7 @@ def case_backpressure():
     rows = Stimulus()
     rows.frame(image)
     s.words.extend(rows.words[:192 * mm.BEATS])
-    s.out_ready(1, 2000)
+    s.out_ready(1, OUT_HOLD)
     s.words.extend(rows.words[192 * mm.BEATS:230 * mm.BEATS])
     s.out_ready(2)
     s.words.extend(rows.words[230 * mm.BEATS:])
@@ -387,11 +420,11 @@ def case_backpressure():
     s.template(scene.template(), payload_beats=64)
     s.beat(mm.PKT | mm.EOL, 0)
     s.out_ready(0)
-    s.rec_ready(1, 150)
+    s.rec_ready(1, 64)
     dy, dx = smooth_motion(rng, 2.0)
     s.frame(scene.image(dy, dx, rng), rows=SHORT_ROWS)
     s.config(mm.CONFIG_RESET)
-    s.idle(60000)
+    s.idle(30000)
     s.reset()
 
     dy, dx = smooth_motion(rng, 2.0)
@@ -406,10 +439,11 @@ def case_flat():
     template = scene.template()
     dy, dx = smooth_motion(rng, 1.5)
     image = scene.image(dy, dx, rng)
+    rows = 200
 
     # Threshold between the ninth and tenth weakest patches, so that a few
     # patches with contrast are invalid besides the flat one.
-    probe = mm.register_frame(image, mm.ROWS - 1, mm.Settings(mm.config_word(score_threshold=-(1 << 23))), template)
+    probe = mm.register_frame(image, rows - 1, mm.Settings(mm.config_word(score_threshold=-(1 << 23))), template)
     scores = np.sort(probe.best.ravel())
     threshold = int((scores[8] + scores[9]) // 2)
     threshold = min(threshold, (1 << 23) - 1)
@@ -417,10 +451,7 @@ def case_flat():
     s = Stimulus()
     s.config(mm.config_word(score_threshold=threshold))
     s.template(template)
-    s.frame(image)
-    s.config(mm.config_word(score_threshold=-1))
-    dy, dx = smooth_motion(rng, 1.5)
-    s.frame(scene.image(dy, dx, rng), rows=SHORT_ROWS)
+    s.frame(image, rows=rows)
     s.config(mm.CONFIG_RESET)
     return s
 
@@ -436,15 +467,19 @@ def case_template_timing():
     s.frame(first.image(dy, dx, rng))
     s.template(second.template())
 
+    # The next frame is paced for a few rows and then sent at full rate up to
+    # row 79. It is cut by a reset once its band 0 has registered.
     dy, dx = smooth_motion(rng, 3.0)
     image = second.image(dy, dx, rng)
     rows = Stimulus()
     rows.frame(image)
-    s.words.extend(rows.words[:40 * mm.BEATS])
+    s.words.extend(rows.words[:8 * mm.BEATS])
     s.pacing(0)
-    s.words.extend(rows.words[40 * mm.BEATS:])
+    s.words.extend(rows.words[8 * mm.BEATS:80 * mm.BEATS])
     s.frames += 1
     s.template_frames += 1
+    s.idle(BAND_WAIT)
+    s.reset()
     return s
 
 
@@ -456,7 +491,13 @@ def case_edges():
     s.config(mm.config_word(smooth_en=0, max_shift=63))
     s.template(scene.template())
     s.frame(scene.image(8.0 + 7.0 * np.sin(2 * np.pi * x / 300), -9.0 + 6.0 * np.cos(2 * np.pi * y / 280), rng))
-    s.config(mm.config_word(smooth_en=1, max_shift=6))
+
+    # New settings while frame 0 still registers, then a faulty template
+    # packet, so that frame 1 runs without a template and sends no record.
+    s.config(mm.config_word(smooth_en=1, record_en=0, max_shift=6))
+    s.idle(ERROR_GAP)
+    s.template(scene.template(), payload_beats=64)
+    s.beat(mm.PKT | mm.EOL, 0)
     s.frame(scene.image(-3.0 + 2.0 * np.cos(2 * np.pi * x / 256), 4.0 - 2.0 * np.sin(2 * np.pi * y / 256), rng))
     return s
 
