@@ -18,7 +18,7 @@ verification plan) and the flow's (see runs/).
           warp stalls (4 to 31 stalls a row)                         interpolation stages merged to stay within seven
                                                                      cycles
    DR-2   ``out_ready`` falls at output row 80. Input goes  high      A band starts only when the shift-field unit has a     Bench run ``backpressure`` (held low
-          on to row 193 and band 4 finds all three slots             free slot, so the stall reaches ``pix_ready``          from row 80 for two frame times) and
+          on to row 193 and band 4 finds all three slots             free slot, so the stall reaches ``pix_ready``          from row 80 for 131,072 cycles) and
           in use                                                     between rows                                           the slot assertion in the RTL
    DR-3   A 200-row frame leaves band 5 unstarted; a       high      An early ``pix_sof`` completes the frame by            Bench runs ``short`` and ``resets``
           reset inside a template packet makes a data                repeating its last row, beats after a reset are

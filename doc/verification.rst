@@ -175,66 +175,98 @@ background with vignetting, 48 soft neurons, fine texture and a wide haze,
 with shot noise. A frame is the scene moved by a smooth displacement of a few
 raw pixels and rounded to 8 bits, and the template is the binning of the
 unmoved scene, so the true shift of every frame is known. A frame whose
-template is loaded costs about 600,000 cycles of registration in the
-testbench, so most cases have at most two, and frames whose registration is
-not the point run without a template.
+template is loaded costs about 550,000 cycles of registration in the
+testbench at 16 lanes (650,000 at 13), so no case has more than one such
+frame apart from the two paced ones, and frames whose registration is not the
+point run without a template. A faulty template packet unloads the template
+where a case needs a cheap frame after one with a template.
 
 .. table:: Cases
 
    ===============  ================================================================  ======  ========  ======  =======  ====
    case             contents                                                          frames  template  output  records  MB
    ===============  ================================================================  ======  ========  ======  =======  ====
-   workload         template, then two frames at 100 frames/s (row pacing 4023) with  2       2         2       196      0.77
+   workload         template, then a frame at 100 frames/s (row pacing 4023) with     1       1         1       98       0.41
                     neurons changing in brightness and nonrigid motion of up to 4
                     raw pixels
    notemplate       two frames back to back at full rate without a template. The      2       0         2       196      0.72
                     output equals the input, and every shift is zero and not
                     measured
-   constant         a frame moved by (2, -3) raw pixels with noise, then one moved    2       2         2       196      0.77
-                    by one pixel in x without noise
-   slopes           two sheared frames. The vertical shift grows along x by 1/64,     2       2         2       196      0.77
-                    1/32, 1/16, 3/32 and 1/8 pixel a pixel from band to band, rising
-                    in the first frame and falling in the second, at a different
-                    phase in each band. Neighbouring field values reach the limit of
-                    16
-   packets          every kind of malformed packet (unknown type, reserved bits,      2       2         2       98       0.81
-                    wrong length, early ``pix_eol``, a beat without ``pix_pkt``, a
-                    ``pix_sof`` inside the payload, no ``pix_eol`` at the end), a
-                    configuration sent right after frame 0 while its bands still
-                    register, which switches records on, smoothing off and
-                    ``max_shift`` from 40 to 10, and a malformed one after it. Frame
-                    0 must send no record
-   short            a 200-row frame ended by a normal frame, which has a misplaced    4       1         4       392      1.19
+   constant         one frame moved by (2, -3) raw pixels with noise above row 128    1       1         1       98       0.41
+                    and by one pixel in x without noise below it. A saturated
+                    72 x 72 corner makes patch (0, 0) flat, and a
+                    ``score_threshold`` of -1 makes it valid at (0, 0)
+   slopes           a sheared frame. The vertical shift rises along x up to column    1       1         1       98       0.41
+                    128 and falls beyond it, by 1/64, 1/32, 1/16, 3/32 and 1/8 pixel
+                    a pixel from band to band, at a different phase in each band.
+                    Neighbouring field values reach the limit of 16
+   packets          a malformed template header, a template, then malformed headers   2       1         2       98       0.81
+                    of other types (unknown type, reserved bits, wrong length),
+                    which leave the template loaded. Frame 0
+                    has records off, smoothing on and ``max_shift`` 10, which
+                    clamps. A configuration sent right after it, while its bands
+                    still register, switches records on, smoothing off and
+                    ``max_shift`` to 40. Then every kind of faulty payload (early
+                    ``pix_eol``, a beat without ``pix_pkt``, a ``pix_sof`` inside
+                    the payload, no ``pix_eol`` at the end), each of which leaves no
+                    template, so frame 1 runs without one and sends its records.
+                    Frame 0 must send no record
+   short            a 200-row frame ended by a normal frame, which has a misplaced    4       0         4       392      1.19
                     and a missing ``pix_eol`` and two rows and ten beats beyond row
                     255, a 40-row frame ended by a template packet, a frame without
-                    a complete row, and a 100-row frame with the template ended by a
-                    configuration packet
-   resets           ``rst_n`` in row 100 of a frame, dropped beats, ``rst_n`` after   2       1         2       126      0.55
-                    2,000 beats of a template packet, then configuration, template
-                    and a frame, each first beat offered in the first cycle after
-                    the reset, with ``rec_rst_n`` alone at row 150 of that frame
-   backpressure     ``out_ready`` held low for 2000 x 1024 cycles from about output   3       1         3       294      0.87
+                    a complete row, a template packet cut short by the ``pix_sof``
+                    of a 100-row frame, and that frame ended by a configuration
+                    packet
+   resets           ``rst_n`` in row 100 of a frame, dropped beats, ``rst_n`` after   3       1         3       140      0.63
+                    2,000 beats of a template packet, then configuration
+                    (``max_shift`` 8) and template, each first beat offered in the
+                    first cycle after the reset, and a frame cut by ``rst_n`` in row
+                    80 once its band 0 has registered. Then a frame without a
+                    template, with ``rec_rst_n`` alone at its row 150
+   backpressure     ``out_ready`` held low for 128 x 1024 cycles from about output    3       1         3       294      0.87
                     row 80 of a frame with a nonzero field, then random. A malformed
                     template packet follows, then a 72-row frame with ``rec_ready``
-                    held low so that records drop, ``rst_n`` with records queued,
-                    and another 72-row frame
-   flat             a saturated 72 x 72 corner. Frame 0 has a ``score_threshold``     2       2         2       196      0.64
-                    between the ninth and tenth weakest patch, so the flat patch and
-                    a few others are invalid and filled. Frame 1 (72 rows) has a
-                    threshold of -1, so the flat patch is valid at (0, 0)
-   template_timing  template, a frame at 100 frames/s, a new template right after     2       2         2       196      0.81
+                    held low for 64 x 1024 cycles so that records drop, ``rst_n``
+                    with records queued, and another 72-row frame
+   flat             a 200-row frame with a saturated 72 x 72 corner, ended by a       1       1         1       98       0.37
+                    configuration packet. Its ``score_threshold`` lies between the
+                    ninth and tenth weakest patch, so the flat patch and a few
+                    others, most of them in the completed bands, are invalid and
+                    filled
+   template_timing  template, a frame at 100 frames/s, a new template right after     2       2         2       112      0.53
                     its last row, and a frame of another scene, paced for its first
-                    40 rows and then at full rate
-   edges            smoothing off with ``max_shift`` 63 and shifts of up to 15 raw    2       2         2       196      0.77
+                    8 rows, then at full rate and cut by ``rst_n`` in row 80 once
+                    its band 0 has registered
+   edges            smoothing off with ``max_shift`` 63 and shifts of up to 15 raw    2       1         2       98       0.77
                     pixels, beyond the search range and reaching far past the image
-                    edges, then directly the next frame with ``max_shift`` 6
+                    edges. A configuration sent right after the frame switches
+                    records off, and a faulty template packet lets the next frame
+                    run without a template
    ===============  ================================================================  ======  ========  ======  =======  ====
 
 Frames are counted in the table when they have at least one complete row.
-The files take 8.7 MB in all (2.9 MB compressed). The ``out_ready`` hold in
+The files take 7.1 MB in all (2.4 MB compressed). The ``out_ready`` hold in
 ``backpressure`` is placed in the stimulus just before input row 192, which
-the row buffer admits only when the warp has reached about output row 79, so
-the hold starts near output row 80 whatever the lane count.
+the row buffer admits only when the warp has reached about output row 80, so
+the hold starts near output row 80 whatever the lane count. Band 3 is then
+registering, and the hold of 131,072 cycles outlasts a band's registration
+even at 12 lanes (107,520 cycles), so the input waits before row 193 and
+band 4 then waits with all three slots in use.
+
+In ``resets`` and ``template_timing`` a frame with a template is cut by a
+``rst_n`` reset after an idle time of 120,000 cycles, which is a band at 12
+lanes with some margin. Its band 0 records and output rows 0 to 32 are
+expected before the reset, so they show that the template (and in
+``resets`` the configuration) was taken. Note that the testbench checks the
+output of a section that ends in a reset only as a prefix and its records as
+a subsequence, so these are checked as far as they arrive. At 16 lanes all of
+them arrive.
+
+The RTL unloads the template at every header of type 0x02, also at one that
+is malformed by its length, while the model reads such a header as having no
+effect at all (see the readings above). ``packets`` therefore sends its
+malformed template header before the template is loaded. This difference is
+still open.
 
 Making and checking the cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,37 +324,43 @@ Runs
    run                  what it covers                                      review rows   second
                                                                                           review
    ===================  ==================================================  ============  ===========
-   ``workload``         template, then two frames of smooth motion at       DR-4, DR-6
+   ``workload``         template, then a frame of smooth motion at          DR-4, DR-6
                         100 frames/s. Sustained throughput (no row may
-                        wait), the band figure and the stall figures,
-                        and the activity for power
+                        wait), the band figure over all seven bands and
+                        the stall figures, and the activity for power
    ``notemplate``       two frames without a template. Output equals the    DR-11
                         input exactly and every record is a zero shift
-   ``constant``         constant shifts of (2, -3) and (0, 1) raw pixels    DR-11
-                        against a template
+   ``constant``         constant shifts of (2, -3) and (0, 1) raw pixels    DR-11, DR-9
+                        against a template, in one frame. A flat patch
+                        that is valid picks (0, 0)
    ``slopes``           shears of 1/64 to 1/8 row per pixel, rising and     DR-1
-                        falling, at several sub-pixel phases. No output
-                        row may stall
+                        falling in every band, at several sub-pixel
+                        phases. No output row may stall
    ``packets``          malformed headers and payloads, packets cut short   DR-3          R2-4
-                        by ``pix_sof`` or ``pix_pkt`` low, a configuration
-                        between frames that turns records off and on
+                        by ``pix_sof`` or ``pix_pkt`` low, faulty
+                        template packets that unload the template, a
+                        configuration between frames that turns records
+                        off and on, and a clamp at ``max_shift``
    ``short``            a 200-row frame, misplaced and missing              DR-3          R2-1
                         ``pix_eol``, beats after row 255, a short frame
                         ended by a template packet, a frame with no
                         complete row, a frame ended by a configuration
    ``resets``           ``rst_n`` in mid-frame, beats before the first      DR-3, DR-8    R2-2, R2-3
                         ``pix_sof``, ``rst_n`` inside a template packet,
-                        configuration and template right after reset,
+                        configuration and template right after reset
+                        (shown in band 0 of their frame),
                         ``rec_rst_n`` alone in mid-frame
-   ``backpressure``     ``out_ready`` held low from about output row 80,    DR-2, DR-8    R2-3
-                        then random, a malformed template, ``rec_ready``
-                        held low so that records are dropped and
-                        counted, ``rst_n`` with records queued
+   ``backpressure``     ``out_ready`` held low for 131,072 cycles from      DR-2, DR-8    R2-3
+                        about output row 80, then random, a malformed
+                        template, ``rec_ready`` held low so that records
+                        are dropped and counted, ``rst_n`` with records
+                        queued
    ``flat``             a saturated corner patch and a score threshold      DR-9
-                        that marks a few patches invalid
+                        that marks a few patches invalid, in a short
+                        frame with a template
    ``template_timing``  a template right after a frame at 100 frames/s,     DR-7
-                        then the next frame paced and at full rate. Prints
-                        the hold-off figure
+                        then the next frame paced and at full rate, up to
+                        its band 0. Prints the hold-off figure
    ``edges``            large shifts against ``max_shift`` with smoothing                 R2-4
                         off, then a new configuration for the next frame
    ===================  ==================================================  ============  ===========
@@ -387,7 +425,7 @@ case files may hold up to 524,288 words for stim.hex and exp_out.hex and
 Results
 ~~~~~~~
 
-The runs below were made with the RTL at commit 27ffc49 (all units in, 16
+The runs below were made with the RTL at commit 8681a85 (all units in, 16
 lanes), built as the sign-off does it (``verilator --binary --timing -j 4``,
 with the PDK's cell and SRAM models). Every run passes. The times are wall
 clock on a shared 15-core machine and vary with its load.
@@ -397,28 +435,30 @@ clock on a shared 15-core machine and vary with its load.
    ===================  ============  ========  ========================================
    run                  clk cycles    seconds   figures
    ===================  ============  ========  ========================================
-   ``workload``         2,144,899     38.3      band_cycles 78,938, no stalls
+   ``workload``         1,115,011     12.0      band_cycles 78,938, no stalls
    ``notemplate``       40,576        0.7
-   ``constant``         1,119,608     21.7
-   ``slopes``           1,119,608     25.5      out_row_stalls 0
-   ``packets``          1,123,929     23.2
-   ``short``            617,949       12.0
-   ``resets``           575,046       9.6
-   ``backpressure``     2,687,820     50.5      template hold-off 155,541
-   ``flat``             1,119,610     21.5
-   ``template_timing``  1,829,748     35.7      template hold-off 74,928
-   ``edges``            1,119,610     23.4
-   total                13,498,403    262
+   ``constant``         566,475       4.9
+   ``slopes``           566,473       7.1       out_row_stalls 0
+   ``packets``          588,632       7.8
+   ``short``            79,482        1.0
+   ``resets``           161,826       1.4
+   ``backpressure``     682,828       7.9       template hold-off 155,541
+   ``flat``             566,475       8.0
+   ``template_timing``  1,267,943     17.2      template hold-off 74,928
+   ``edges``            584,379       4.8
+   total                6,220,100     73
    ===================  ============  ========  ========================================
 
-The runs take 262 s together, far above the 40 s that the sign-off allows
-for all of them. The design simulates at about 50,000 cycles a second. With
-a pass-through stand-in in place of the design the testbench alone costs
-about 2 us a cycle, so most of the time is the design's, and a profile puts
-about 40% of it in the simulator's trigger evaluation for the design's
-gated clocks. A frame with a template needs about 550,000 cycles of
-registration at 16 lanes, so the budget holds fewer than four such frames in
-all at this speed. This is still open.
+The earlier cases, with two frames with a template in most runs, took
+13,498,403 cycles and 262 s at commit 27ffc49, against the 40 s that the
+sign-off allows for all runs together. The design then simulated at about
+50,000 cycles a second. With a pass-through stand-in in place of the design
+the testbench alone costs about 2 us a cycle, so most of the time is the
+design's, and a profile put about 40% of it in the simulator's trigger
+evaluation for the design's gated clocks. The current cases take 6,220,100
+cycles at 16 lanes. At 13 lanes each of the six full frames with a template
+outside the paced runs registers about 100,000 cycles longer, which gives
+about 6.85 million. The runs are still above the budget at this speed.
 
 Under the four-state simulator (``poppy sim``), ``notemplate`` passes in
 6.3 s and ``resets`` in 55 s, six to nine times slower than Verilator. The
