@@ -131,7 +131,9 @@ A packet is malformed if its type is unknown, its length is not the one of its
 type, bits 23 to 16 are not zero, ``pix_eol`` is not high exactly on its last
 payload beat, or a beat with ``pix_sof`` high or ``pix_pkt`` low arrives
 before its last payload beat. A malformed packet has no effect, except that a
-malformed template packet leaves no template loaded. The beats that follow a
+malformed template packet leaves no template loaded. Every packet whose
+header has type 0x02 is a template packet, even if the rest of its header is
+wrong. The beats that follow a
 malformed packet are dropped up to the next ``pix_sof``. A beat that starts a
 packet ends a frame in progress early (see Frames and rows).
 

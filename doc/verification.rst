@@ -55,10 +55,9 @@ and the cases keep clear of those marked as refused.
                                               generated bands, so it lands in the first
                                               generated band. The error of a malformed packet
                                               that ended the frame lands after them
-   header with type 0x02 but a wrong length   no effect at all (the header is malformed, so
-   or reserved bits set                       the packet is not a template packet). A
-                                              template packet with a good header and a faulty
-                                              payload leaves no template loaded
+   header with type 0x02 but a wrong length   the packet is a malformed template packet and
+   or reserved bits set                       leaves no template loaded, as does a template
+                                              packet with a good header and a faulty payload
    ``pix_eol`` high on a header beat          the packet is malformed
    ``pix_pkt`` high without ``pix_sof``       refused
    inside a frame
@@ -262,11 +261,9 @@ output of a section that ends in a reset only as a prefix and its records as
 a subsequence, so these are checked as far as they arrive. At 16 lanes all of
 them arrive.
 
-The RTL unloads the template at every header of type 0x02, also at one that
-is malformed by its length, while the model reads such a header as having no
-effect at all (see the readings above). ``packets`` therefore sends its
-malformed template header before the template is loaded. This difference is
-still open.
+Every header of type 0x02 unloads the template, also one that is malformed
+by its length. ``packets`` sends its malformed template header before the
+template is loaded, so it does not show this.
 
 Making and checking the cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

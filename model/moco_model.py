@@ -430,6 +430,8 @@ class Moco:
         length = data & 0xFFFF
         if kind not in PAYLOAD_LENGTH or length != PAYLOAD_LENGTH[kind] or reserved != 0 or op & EOL:
             self.error(packet=True)
+            if kind == TYPE_TEMPLATE:
+                self.template = None
             self.state = "drop"
             return
         self.packet_type = kind
