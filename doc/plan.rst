@@ -31,23 +31,42 @@ and interpolates them for every output pixel. The warp reads the 2x2 source
 neighbourhood of each output pixel from the row buffer and resamples it
 bilinearly onto the ``out_`` stream.
 
-.. table:: Units
+.. list-table:: Units
+   :header-rows: 1
 
-   ======================  ==============================================  =====================
-   unit                    function                                        storage
-   ======================  ==============================================  =====================
-   input (``u_input``)     port register, packet decoder, frame and row     configuration
-                           rules, flow control                              registers
-   binning (``u_binning``) 2x2 average, band-buffer writes, patch means     pair-sum line
-   correlator              ``LANES`` lanes over the band and template       B0, B1, T0, T1
-   (``u_correlator``)      buffers
-   peak (``u_peak``)       best shift and parabolic refinement              one row of scores
-   shift field             fill, clamp, smooth, records, interpolation      three band slots
-   (``u_field``)
-   warp (``u_warp``)       row-buffer writes, gather, bilinear resampling   RB0 to RB3
-   output (``u_output``)   two-entry skid buffer                            
-   record (``u_record``)   asynchronous FIFO and ``rec_`` port              16 x 32-bit FIFO
-   ======================  ==============================================  =====================
+   * - unit
+     - function
+     - storage
+   * - input (``u_input``)
+     - port register, packet decoder, frame and row rules, flow control
+     - configuration registers
+   * - binning (``u_binning``)
+     - 2x2 average, band-buffer writes, patch means
+     - pair-sum line
+   * - correlator
+     - ``LANES`` lanes over the band and template
+     - B0, B1, T0, T1
+   * - (``u_correlator``)
+     - buffers
+     - 
+   * - peak (``u_peak``)
+     - best shift and parabolic refinement
+     - one row of scores
+   * - shift field
+     - fill, clamp, smooth, records, interpolation
+     - three band slots
+   * - (``u_field``)
+     - 
+     - 
+   * - warp (``u_warp``)
+     - row-buffer writes, gather, bilinear resampling
+     - RB0 to RB3
+   * - output (``u_output``)
+     - two-entry skid buffer
+     - 
+   * - record (``u_record``)
+     - asynchronous FIFO and ``rec_`` port
+     - 16 x 32-bit FIFO
 
 Coordinates and number formats
 ------------------------------
@@ -60,6 +79,8 @@ beats 2w (low half) and 2w + 1 (high half).
 
 Binned pixels are addressed as (v, u) with 0 <= v, u <= 127:
 
+::
+
   bin(v, u) = (p(2v, 2u) + p(2v, 2u+1) + p(2v+1, 2u) + p(2v+1, 2u+1) + 2) >> 2
 
 so the average is rounded half up. The template T(v, u) is binned-sized and is
@@ -70,15 +91,21 @@ template: a frame for which p(y, x) = q(y - dy, x - dx) for a full-size image q
 whose binning is the template gives the shift (dy, dx). Shifts are carried in
 three units:
 
-.. table:: Shift units
+.. list-table:: Shift units
+   :header-rows: 1
 
-   =============================  ============================  ================
-   quantity                       unit                          range
-   =============================  ============================  ================
-   correlator shift (dy, dx)      binned pixel, integer         -6 to 6
-   patch shift and field value V  1/8 binned pixel (1/4 raw)    -55 to 55, 7 bits
-   interpolated field F           1/16 raw pixel                -220 to 220, 9 bits
-   =============================  ============================  ================
+   * - quantity
+     - unit
+     - range
+   * - correlator shift (dy, dx)
+     - binned pixel, integer
+     - -6 to 6
+   * - patch shift and field value V
+     - 1/8 binned pixel (1/4 raw)
+     - -55 to 55, 7 bits
+   * - interpolated field F
+     - 1/16 raw pixel
+     - -220 to 220, 9 bits
 
 Every right shift ``>>`` in this document is arithmetic (a floor), so
 ``(a + 2^(n-1)) >> n`` rounds half up, also for negative a.
@@ -118,14 +145,21 @@ payload beat has ``pix_eol`` high. The header holds the type in bits 31 to 24
 and the payload length in beats in bits 15 to 0. Bits 23 to 16 are reserved
 and must be zero.
 
-.. table:: Packet types
+.. list-table:: Packet types
+   :header-rows: 1
 
-   ======  ===========  ==============  =======================================
-   type    name         payload beats   effect
-   ======  ===========  ==============  =======================================
-   0x01    CONFIG       1               new settings, used from the next frame
-   0x02    TEMPLATE     4096            new template, used from the next frame
-   ======  ===========  ==============  =======================================
+   * - type
+     - name
+     - payload beats
+     - effect
+   * - 0x01
+     - CONFIG
+     - 1
+     - new settings, used from the next frame
+   * - 0x02
+     - TEMPLATE
+     - 4096
+     - new template, used from the next frame
 
 A packet is malformed if its type is unknown, its length is not the one of its
 type, bits 23 to 16 are not zero, ``pix_eol`` is not high exactly on its last
@@ -149,17 +183,29 @@ and every shift is zero, so that the output equals the input.
 
 The configuration word is:
 
-.. table:: Configuration word
+.. list-table:: Configuration word
+   :header-rows: 1
 
-   ======  ===============  =======  ==============================================
-   bits    field            reset    meaning
-   ======  ===============  =======  ==============================================
-   0       smooth_en        1        horizontal smoothing of the band's shifts
-   1       record_en        1        shift records are sent
-   7:2     max_shift        48       clamp in 1/8 binned pixel; above 55 acts as 55
-   31:8    score_threshold  0        a patch whose best score is not above it is
-                                     invalid
-   ======  ===============  =======  ==============================================
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 0
+     - smooth_en
+     - 1
+     - horizontal smoothing of the band's shifts
+   * - 1
+     - record_en
+     - 1
+     - shift records are sent
+   * - 7:2
+     - max_shift
+     - 48
+     - clamp in 1/8 binned pixel; above 55 acts as 55
+   * - 31:8
+     - score_threshold
+     - 0
+     - a patch whose best score is not above it is invalid
 
 A configuration packet is never held off. Its word goes into a pending
 register, which is copied into the frame's settings when the first beat of
@@ -174,10 +220,14 @@ Patch (k, j), with band k and column j from 0 to 6, covers raw rows 32k to
 32k + 63 and raw columns 32j to 32j + 63, so binned rows 16k to 16k + 31 and
 binned columns 16j to 16j + 31. Its mean is
 
+::
+
   m(k, j) = (S + 512) >> 10, with S the sum of its 1024 binned pixels,
 
 and its mean-removed pixel is P(y, x) = bin(16k + y, 16j + x) - m(k, j), from
 -255 to 255, for 0 <= y, x <= 31. The score of shift (dy, dx) is
+
+::
 
   C(dy, dx) = sum over y, x of P(y, x) * T(c(16k + y - dy), c(16j + x - dx))
 
@@ -192,9 +242,11 @@ score_threshold, compared as signed numbers.
 Refinement in x uses c0 = C(dy*, dx* - 1), c1 = C(dy*, dx*) and
 c2 = C(dy*, dx* + 1). With a = c2 - c0 and D = 2 c1 - c0 - c2, the fraction is
 
+::
+
   q = sign(a) * (the number of k in 0..3 with 8|a| >= (2k + 1) D)
 
-if D > 0 and |dx*| < 6, and q = 0 otherwise. This is round(4a / D) with halves
+if D > 0 and ``|dx*| < 6``, and q = 0 otherwise. This is round(4a / D) with halves
 away from zero, the parabola's vertex in 1/8 binned pixel. Refinement in y is
 the same along dy. The patch shift is dx8 = 8 dx* + qx and dy8 = 8 dy* + qy,
 each from -52 to 52. An invalid patch keeps its computed values, which are
@@ -226,9 +278,13 @@ sized for, and lie within -M..M.
 The field at output pixel (y, x) is interpolated bilinearly between the patch
 centres, which lie at raw coordinate 32j + 32 (and 32k + 32):
 
+::
+
   X = clamp(x - 32, 0, 192), j0 = min(X >> 5, 6), j1 = min(j0 + 1, 6), tx = X - 32 j0
 
 and the same for y with k0, k1 and ty. With the values V in 1/4 raw pixel,
+
+::
 
   A = (32 - tx)(32 - ty) V(k0, j0) + tx (32 - ty) V(k0, j1)
       + (32 - tx) ty V(k1, j0) + tx ty V(k1, j1)
@@ -242,6 +298,8 @@ Warp
 ----
 
 Output pixel (y, x) samples the frame at (y + Fy/16, x + Fx/16):
+
+::
 
   sy = 16y + Fy, iy = sy >> 4, ay = sy & 15 (and sx, ix, ax alike)
 
@@ -283,16 +341,24 @@ into score registers, which are read out serially to the peak unit while the
 next batch runs. A band therefore takes 7 x ceil(169 / LANES) x 1024 cycles
 plus a small overhead:
 
-.. table:: Band registration time
+.. list-table:: Band registration time
+   :header-rows: 1
 
-   =======  =================  ===============
-   LANES    batches a patch    cycles a band
-   =======  =================  ===============
-   12       15                 107,520
-   13       13                 93,184
-   16       11                 78,848
-   24       8                  57,344
-   =======  =================  ===============
+   * - LANES
+     - batches a patch
+     - cycles a band
+   * - 12
+     - 15
+     - 107,520
+   * - 13
+     - 13
+     - 93,184
+   * - 16
+     - 11
+     - 78,848
+   * - 24
+     - 8
+     - 57,344
 
 Every value is below the band period at 100 frames/s, 1,030,000 / 8 =
 128,750 cycles, and the specification's limit of 128,000. A band whose frame
@@ -321,6 +387,8 @@ rows, circular, with frame row r in slot r mod 128, so the input may run up
 to 128 rows ahead of the oldest row that the warp can still read.
 
 Each bank is one single-port macro:
+
+::
 
   bank = {r[0], r[1] xor w[0]}, address = {r[6:1], w[4:1]}
 
@@ -379,14 +447,18 @@ then ``pix_ready`` between rows, and nothing is overwritten.
 Resets and clocks
 -----------------
 
-.. table:: Clocks
+.. list-table:: Clocks
+   :header-rows: 1
 
-   =========  ==========  ========================================
-   clock      period      domain
-   =========  ==========  ========================================
-   clk        9.708 ns    everything except the record port
-   rec_clk    20.0 ns     record FIFO read side and ``rec_`` port
-   =========  ==========  ========================================
+   * - clock
+     - period
+     - domain
+   * - clk
+     - 9.708 ns
+     - everything except the record port
+   * - rec_clk
+     - 20.0 ns
+     - record FIFO read side and ``rec_`` port
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. In ``test_mode`` both synchronizers are
@@ -430,16 +502,25 @@ Every macro sits behind a wrapper that ties the BIST inputs off, ties
 ``A_DLY`` to 1 and drops ``A_MEN`` while ``scan_en`` is high. The wrappers are
 instantiated in the top module under the names below.
 
-.. table:: Memories
+.. list-table:: Memories
+   :header-rows: 1
 
-   ========  ================================  ================  ======================================
-   instance  macro                             holds             bank and address
-   ========  ================================  ================  ======================================
-   RB0..RB3  RM_IHPSG13_1P_1024x64_c2_bm_bist  raw rows          bank = {r[0], r[1] ^ w[0]},
-                                                                 address = {r[6:1], w[4:1]}
-   T0, T1    RM_IHPSG13_1P_1024x64_c2_bm_bist  template rows     macro = v[0], address = {v[6:1], w[3:0]}
-   B0, B1    RM_IHPSG13_1P_512x64_c2_bm_bist   binned band rows  macro = w[0], address = {b[5:0], w[3:1]}
-   ========  ================================  ================  ======================================
+   * - instance
+     - macro
+     - holds
+     - bank and address
+   * - RB0..RB3
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - raw rows
+     - bank = {r[0], r[1] ^ w[0]}, address = {r[6:1], w[4:1]}
+   * - T0, T1
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - template rows
+     - macro = v[0], address = {v[6:1], w[3:0]}
+   * - B0, B1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - binned band rows
+     - macro = w[0], address = {b[5:0], w[3:1]}
 
 Here b is the binned row modulo 64. The band buffer is written by the binning
 unit and read by the correlator. A write and a read of one macro in the same
@@ -453,36 +534,62 @@ The die is a rectangle of about 1.5:1, long side east-west, sized at RTL
 freeze for 54% starting utilization. The first estimate is derived from the
 macro area and the expected standard-cell area after scan insertion:
 
-.. table:: Outline estimate
+.. list-table:: Outline estimate
+   :header-rows: 1
 
-   ==========================================  ================
-   item                                        area
-   ==========================================  ================
-   six 1024x64 macros, 784.48 x 336.46 um      1.584 mm2
-   two 512x64 macros, 784.48 x 191.34 um       0.300 mm2
-   standard cells after scan (estimate)        0.70 mm2
-   core at 54% utilization                     4.8 mm2
-   die at 1.5:1                                2,680 x 1,790 um
-   ==========================================  ================
+   * - item
+     - area
+   * - six 1024x64 macros, 784.48 x 336.46 um
+     - 1.584 mm2
+   * - two 512x64 macros, 784.48 x 191.34 um
+     - 0.300 mm2
+   * - standard cells after scan (estimate)
+     - 0.70 mm2
+   * - core at 54% utilization
+     - 4.8 mm2
+   * - die at 1.5:1
+     - 2,680 x 1,790 um
 
 The macros form two columns of four, with a logic column between them and
 logic regions to the west and east. Every macro has its pins on one long
 edge, and only R0 and MX orientations are used, so that the pins face a
 horizontal channel. From south to north:
 
-.. table:: Floorplan bands
+.. list-table:: Floorplan bands
+   :header-rows: 1
 
-   ====================  ===========  =====================================  ===========
-   band (height)         west column  middle column                          east column
-   ====================  ===========  =====================================  ===========
-   336 um                RB0, MX      warp addressing, field interpolation   RB1, MX
-   warp channel, 220 um  capture registers, row windows, gather and resampling, write queue
-   336 um                RB2, R0      peak unit, shift-field unit            RB3, R0
-   40 um                 blank edges facing each other
-   336 um                T0, MX       template windows                       T1, MX
-   correlator, 310 um    capture registers, lanes along the channel, score registers
-   191 um                B0, R0                                              B1, R0
-   ====================  ===========  =====================================  ===========
+   * - band (height)
+     - west column
+     - middle column
+     - east column
+   * - 336 um
+     - RB0, MX
+     - warp addressing, field interpolation
+     - RB1, MX
+   * - warp channel, 220 um
+     - capture regis
+     - ters, row windows, gather and resamplin
+     - g, write queue
+   * - 336 um
+     - RB2, R0
+     - peak unit, shift-field unit
+     - RB3, R0
+   * - 40 um
+     - blank edges f
+     - acing each other
+     - 
+   * - 336 um
+     - T0, MX
+     - template windows
+     - T1, MX
+   * - correlator, 310 um
+     - capture regis
+     - ters, lanes along the channel, score re
+     - gisters
+   * - 191 um
+     - B0, R0
+     - 
+     - B1, R0
 
 The regions are about 500 um wide in the west, 784.5 um for each macro
 column, 380 um in the middle and 200 um in the east. The west region holds
@@ -544,21 +651,39 @@ than one frame behind the input. Global row indices are frame_id x 256 + row
 
 Input to warp (row-buffer writes and row progress):
 
-.. table:: Input to warp
+.. list-table:: Input to warp
+   :header-rows: 1
 
-   ====================  =====  =====================================================
-   signal                bits   meaning
-   ====================  =====  =====================================================
-   wr_valid              1      a pixel beat of a real row, one a cycle at most
-   wr_row                8      frame row r
-   wr_beat               6      beat c in the row
-   wr_data               32     the beat
-   in_frame_id           2      frame being received
-   in_rows_done          9      complete real rows of that frame so far
-   in_closed             1      that frame's input is complete
-   in_last_row           8      L of that frame when closed
-   prev_last_row         8      L of the frame before it
-   ====================  =====  =====================================================
+   * - signal
+     - bits
+     - meaning
+   * - wr_valid
+     - 1
+     - a pixel beat of a real row, one a cycle at most
+   * - wr_row
+     - 8
+     - frame row r
+   * - wr_beat
+     - 6
+     - beat c in the row
+   * - wr_data
+     - 32
+     - the beat
+   * - in_frame_id
+     - 2
+     - frame being received
+   * - in_rows_done
+     - 9
+     - complete real rows of that frame so far
+   * - in_closed
+     - 1
+     - that frame's input is complete
+   * - in_last_row
+     - 8
+     - L of that frame when closed
+   * - prev_last_row
+     - 8
+     - L of the frame before it
 
 The warp returns ``warp_frame_id`` (2 bits) and ``warp_oldest_row`` (8 bits),
 the oldest row of that frame that it can still read. A real row counts as done
