@@ -16,7 +16,10 @@ SIMULATE = $(POPPY) sim
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through a
 # link and inputs in its working folder, so it runs in the real folder behind
-# build/ with its inputs one folder below. Only exit 0 is a pass.
+# build/ with its inputs one folder below. Where the reference's findings name
+# an x (a read past an array's end, say), an x of the RTL may take any value in
+# the netlist; else the netlist must agree whatever the x holds. Only exit 0
+# is a pass.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -28,7 +31,9 @@ $(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIB) $(SLOW_MACRO_L
   > $(EQ_DIR)/reference.log 2>&1 && \
 cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v && \
 cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages && \
-sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+golden_x=free && \
+if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/reference.findings; then golden_x=dont_care; fi && \
+sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
   -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
   tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml && \
 ( cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ) || \
