@@ -141,7 +141,7 @@ place-report: place
 
 image: place
 	mkdir -p $(dir $(IMAGE_PNG))
-	IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_GRID=false IMAGE_RESOLUTION=2.0 \
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_GRID=false IMAGE_RESOLUTION=3.0 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(RESULTS_DIR)/image.log 2>&1
 
 clean:

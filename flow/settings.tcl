@@ -1,13 +1,19 @@
 # Block settings, by stage of the flow
 
 # outline
-# Macros (1.884 mm2) and the scan netlist's cells (about 0.70 mm2) at 54% give
-# about 4.8 mm2, so 2,680 x 1,790 um at 1.5:1. Both sides are set again from
-# the measured cell area when the RTL is frozen.
-set die_width 2680.0
-set die_height 1790.0
-set core_margin 7.56
+# The core holds the macros and the scan netlist's cells at the target
+# utilization, long side east-west. cell_area is the plan's estimate (um2)
+# until the RTL is frozen, and the placed netlist's measured area after.
+set macro_area 1.884e6
+set cell_area 0.70e6
 set target_utilization 54.0
+set aspect_ratio 1.5
+set core_area [expr {($macro_area + $cell_area) / ($target_utilization / 100.0)}]
+set die_width [expr {round(sqrt($core_area * $aspect_ratio) / 10.0) * 10.0}]
+set die_height [expr {round($die_width / $aspect_ratio / 10.0) * 10.0}]
+
+# core
+set core_margin 7.56
 # Three points either way is 0.14 mm2, a fifth of the cells' area: beyond it
 # the outline no longer fits the netlist and is derived again.
 set utilization_band {51.0 57.0}

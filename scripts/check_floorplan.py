@@ -3,6 +3,7 @@
 
 import argparse
 import re
+import subprocess
 import sys
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -22,15 +23,19 @@ SCAN_TWINS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_df
 
 
 def read_settings(path):
+    """The settings as Tcl leaves them, derived values included."""
+    script = ("source {%s}\n"
+              "foreach name [lsort [info globals]] {\n"
+              "  if {![array exists $name]} { puts \"$name\\t[set $name]\" }\n"
+              "}\n" % path)
+    output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            value = match.group(2).strip("{}")
-            try:
-                settings[match.group(1)] = float(value)
-            except ValueError:
-                settings[match.group(1)] = value
+    for line in output.splitlines():
+        name, _, value = line.partition("\t")
+        try:
+            settings[name] = float(value)
+        except ValueError:
+            settings[name] = value
     return settings
 
 

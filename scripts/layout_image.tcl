@@ -7,12 +7,8 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible $::env(IMAGE_GRID)
-gui::set_display_controls "Nets/Ground" visible $::env(IMAGE_GRID)
-gui::set_display_controls "Misc/Instances/Pins" visible true
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
+# The supply straps hide the cells, and every TopMetal1 strap is a pin.
+set grid [expr {$::env(IMAGE_GRID) ? "true" : "false"}]
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option [list Nets/Power $grid] -display_option [list Nets/Ground $grid] \
+  -display_option {Misc/Instances/Pins false} $::env(IMAGE_PNG)
