@@ -47,7 +47,7 @@ IMAGE_PNG ?= runs/moco_placed.png
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(FAST_LIB) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 FLOW_FILES = flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(KIT_FILES)
-SETTINGS = $(THREADS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_SDC) $(FLOW_SDC)
+SETTINGS = $(THREADS) $(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_SDC) $(FLOW_SDC)
 
 # A stage runs unless the stamp beside its outputs holds the hash of its
 # inputs' contents and settings: $(1) stamp, $(2) inputs, $(3) settings,
