@@ -65,7 +65,8 @@ define unless_unchanged
 endef
 
 .PHONY: synth floorplan global-place place early eqcheck check-floorplan \
-        check-floorplan-fails ci-flow power-sources place-report image clean
+        check-floorplan-fails ci-flow check-layout early-only eqcheck-only \
+        power-sources place-report image clean
 
 synth:
 	$(call unless_unchanged,$(SYNTH_DIR)/synth.stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_FILES),\
@@ -93,16 +94,13 @@ place: global-place
 
 # The early sign-off reads the constraints against the placed layout.
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+	$(MAKE) --no-print-directory early-only
 
 eqcheck: place
-	$(call unless_unchanged,$(RESULTS_DIR)/eqcheck.stamp,$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck_job.yaml $(KIT_FILES),\
-	  $(SETTINGS) $(EQ_NETLIST),$(RESULTS_DIR)/eqcheck.stamp,\
-	  $(prove_equivalence))
+	$(MAKE) --no-print-directory eqcheck-only
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl \
-	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	$(MAKE) --no-print-directory check-layout
 
 # The check must fail on the bad floorplan and report every fault planted in it.
 check-floorplan-fails:
@@ -117,14 +115,25 @@ check-floorplan-fails:
 	done < tests/cases/bad_floorplan.faults
 	@echo "check_floorplan.py reported all $$(wc -l < tests/cases/bad_floorplan.faults) planted faults"
 
-# The flow that every landing runs: synthesis to global placement, then its checks.
-ci-flow: EARLY_DEF = $(RESULTS_DIR)/3_1_global_place.def
-ci-flow: EQ_NETLIST = $(RESULTS_DIR)/3_1_global_place.v
+# The flow that every landing runs: synthesis to global placement, then every
+# check on that layout; it fails if any check fails.
+CI_STAGE := $(RESULTS_DIR)/3_1_global_place
 ci-flow: global-place
+	@status=0; \
+	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(CI_STAGE).def || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-fails || status=1; \
+	$(MAKE) --no-print-directory early-only EARLY_DEF=$(CI_STAGE).def || status=1; \
+	$(MAKE) --no-print-directory eqcheck-only EQ_NETLIST=$(CI_STAGE).v || status=1; \
+	exit $$status
+
+check-layout:
 	python3 scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
-	$(MAKE) check-floorplan-fails
+
+early-only:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+
+eqcheck-only:
 	$(call unless_unchanged,$(RESULTS_DIR)/eqcheck.stamp,$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck_job.yaml $(KIT_FILES),\
 	  $(SETTINGS) $(EQ_NETLIST),$(RESULTS_DIR)/eqcheck.stamp,\
 	  $(prove_equivalence))
