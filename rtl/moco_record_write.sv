@@ -101,20 +101,22 @@ module moco_record_write (
     end
   end
 
-  // words, each on its own gated clock
+  // words, on one gated clock, each loaded at its own pointer value
+  logic word_clk;
+
+  moco_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
   for (genvar i = 0; i < 16; i++) begin : g_word
     logic [32:0] fifo_word;
-    logic        word_clk;
-
-    moco_clock_gate u_word_gate (
-      .clk       (clk),
-      .enable    (accept && write_pointer[3:0] == 4'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (word_clk)
-    );
 
     always_ff @(posedge word_clk) begin
-      fifo_word <= {dropped, rec_wr_last, rec_wr_data};
+      if (write_pointer[3:0] == 4'(i))
+        fifo_word <= {dropped, rec_wr_last, rec_wr_data};
     end
 
     assign fifo_words[i] = fifo_word;
