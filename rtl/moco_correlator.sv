@@ -408,32 +408,43 @@ module moco_correlator #(
     end
   end
 
-  // template row windows, stepped by gates that all windows share
+  // template row windows, on gates that all windows share
   logic [WINDOWS-1:0][12:0][7:0] window_pixels;
-  logic                          window_clk;
+  logic                          go_clk;
+  logic                          feed;
   logic                          feed_clk;
+  logic                          queue_clk;
 
-  moco_clock_gate window_gate (
+  assign feed = go && (compute_column == 5'd0 || compute_column[2:0] == 3'd1);
+
+  moco_clock_gate go_gate (
     .clk       (clk),
     .enable    (go),
     .scan_en   (scan_en),
-    .gated_clk (window_clk)
+    .gated_clk (go_clk)
   );
 
   moco_clock_gate feed_gate (
     .clk       (clk),
-    .enable    (go && (compute_column == 5'd0 || compute_column[2:0] == 3'd1)),
+    .enable    (feed),
     .scan_en   (scan_en),
     .gated_clk (feed_clk)
+  );
+
+  moco_clock_gate queue_gate (
+    .clk       (clk),
+    .enable    (feed || fetch_held_valid),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
   );
 
   for (genvar r = 0; r < WINDOWS; r++) begin : gen_window
     moco_correlator_window template_window (
       .clk         (clk),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .window_clk  (window_clk),
+      .window_clk  (go_clk),
       .feed_clk    (feed_clk),
+      .queue_clk   (queue_clk),
       .reserve     (fetch_issue && fetch_window == WINDOW_BITS'(r)),
       .arrive      (fetch_held_valid && fetch_held_window == WINDOW_BITS'(r)),
       .arrive_data (template_data),
@@ -454,7 +465,6 @@ module moco_correlator #(
   logic [7:0] stage0_pixel;
   logic [7:0] stage0_mean;
   logic [3:0] stage0_phase;
-  logic       stage0_clk;
   logic [2:0] end_patch;
   logic [7:0] end_first_shift;
   logic [63:0] pixel_word_data;
@@ -482,14 +492,7 @@ module moco_correlator #(
     end
   end
 
-  moco_clock_gate stage0_gate (
-    .clk       (clk),
-    .enable    (go),
-    .scan_en   (scan_en),
-    .gated_clk (stage0_clk)
-  );
-
-  always_ff @(posedge stage0_clk) begin
+  always_ff @(posedge go_clk) begin
     stage0_pixel <= pixel_word_data[8*compute_column[2:0] +: 8];
     stage0_mean <= patch_mean;
     stage0_phase <= compute_phase;

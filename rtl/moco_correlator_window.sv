@@ -10,9 +10,9 @@
 module moco_correlator_window (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             window_clk,
   input  logic             feed_clk,
+  input  logic             queue_clk,
   input  logic             reserve,
   input  logic             arrive,
   input  logic [63:0]      arrive_data,
@@ -70,19 +70,12 @@ module moco_correlator_window (
   logic [63:0] middle;
   logic [63:0] tail;
   logic [2:0]  entry_enable;
-  logic        queue_clk;
 
+  // The correlator's queue_clk runs at every turn, refill and arrival of any
+  // window, so each entry loads on its own enable.
   for (genvar i = 0; i < 3; i++) begin : gen_entry
     assign entry_enable[i] = consumed != 2'd0 || (arrive && kept == 2'(i));
   end
-
-  // one gate for the queue, each entry then loads on its own enable
-  moco_clock_gate queue_gate (
-    .clk       (clk),
-    .enable    (consumed != 2'd0 || arrive),
-    .scan_en   (scan_en),
-    .gated_clk (queue_clk)
-  );
 
   always_ff @(posedge queue_clk) begin
     if (entry_enable[0]) begin

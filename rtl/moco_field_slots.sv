@@ -31,10 +31,10 @@ module moco_field_slots (
   logic [1:0] release_slot;
   logic [1:0] reserved;
   logic [2:0] slot_write;
-  logic [2:0] slot_clk;
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
     logic [6:0][13:0] column;
+    logic             slot_clk;
 
     assign slot_write[s] = value_valid && write_slot == 2'(s);
 
@@ -42,10 +42,10 @@ module moco_field_slots (
       .clk       (clk),
       .enable    (slot_write[s] || slot_turn[s]),
       .scan_en   (scan_en),
-      .gated_clk (slot_clk[s])
+      .gated_clk (slot_clk)
     );
 
-    always_ff @(posedge slot_clk[s]) begin
+    always_ff @(posedge slot_clk) begin
       for (int i = 0; i < 6; i++) begin
         column[i] <= column[i + 1];
       end
