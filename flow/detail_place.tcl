@@ -28,6 +28,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $::env(RESULTS_DIR)/3_3_slack.txt
 report_tns -max -digits 3 >> $::env(RESULTS_DIR)/3_3_slack.txt
 report_worst_slack -min -digits 3 >> $::env(RESULTS_DIR)/3_3_slack.txt
+report_checks -path_delay max -scenes slow -format end -group_path_count 3 >> $::env(RESULTS_DIR)/3_3_slack.txt
+report_checks -path_delay min -scenes fast -format end -group_path_count 3 >> $::env(RESULTS_DIR)/3_3_slack.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
   > $::env(RESULTS_DIR)/3_3_paths.txt
 report_design_area > $::env(RESULTS_DIR)/3_3_area.txt
