@@ -26,7 +26,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# LANES may be set for a sizing survey; the RTL's own default holds otherwise.
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+  lappend parameters -parameter LANES=$::env(LANES)
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay, also those whose enable turns out constant.
