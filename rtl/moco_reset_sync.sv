@@ -20,7 +20,14 @@ module moco_reset_sync (
   end
 
   // In test mode the tester drives the reset directly, so scan can
-  // control every asynchronous reset pin.
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // control every asynchronous reset pin. The choice is a kit multiplexer,
+  // because synthesis would build it from gates with a consensus term that
+  // leaves a path from the raw reset in functional mode.
+  sg13g2_mux2_1 bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule
