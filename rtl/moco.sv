@@ -1,6 +1,6 @@
 // Tramore-MOCO top: units, memories and reset synchronizers
 module moco #(
-  parameter int LANES = 16
+  parameter int LANES = 13
 ) (
   input  logic        clk,
   input  logic        rst_n,
