@@ -695,7 +695,7 @@ module moco_correlator #(
   assign score_packet_error = band_packet_error;
 
   // invariants
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(tp_wr_valid && template_read))
         else $error("template write during a correlator read");

@@ -264,7 +264,7 @@ module moco_peak (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(collect && step != 3'd0))
         else $error("patch scores ended during a refinement");
