@@ -54,4 +54,30 @@ foreach key [dict keys $macro_grids] {
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
 }
 
+# One pair of Metal5 straps along the middle of each channel, so that the
+# channels keep their horizontal tracks for the buses. Each strap lies exactly
+# over a Metal1 rail of its own net: over a rail of the other net it would cut
+# that rail's via stacks up to TopMetal1. The pairs form a grid of their own,
+# since a core grid reads gaps between Metal5 straps as rails left unfed.
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == [$core yMin]} {
+    set first_rail [expr {[$row getOrient] eq "R0" ? "VSS" : "VDD"}]
+  }
+}
+define_pdn_grid -name channels -voltage_domains CORE -starts_with POWER
+foreach {low high} [list [expr {$band_y(0) + $tall_height}] $band_y(1) \
+                         [expr {$band_y(2) + $tall_height}] $band_y(3)] {
+  set boundary [expr {int(round((($low + $high) / 2 - $core_ly) / $row_height))}]
+  if {($boundary % 2 == 0) != ($first_rail eq "VSS")} {
+    incr boundary
+  }
+  foreach {net rail} [list VSS $boundary VDD [expr {$boundary - 1}]] {
+    set y [expr {$core_ly + $rail * $row_height}]
+    add_pdn_stripe -grid channels -layer Metal5 -width $strap_width -nets $net \
+      -offset [expr {$y - $core_ly - $strap_width / 2}] -pitch [expr {$core_uy - $core_ly}] \
+      -number_of_straps 1
+  }
+}
+add_pdn_connect -grid channels -layers {Metal5 TopMetal1}
+
 pdngen
