@@ -64,7 +64,7 @@ define unless_unchanged
 	fi
 endef
 
-.PHONY: synth floorplan global-place place early eqcheck check-floorplan \
+.PHONY: ci synth floorplan global-place place early eqcheck check-floorplan \
         check-floorplan-fails ci-flow check-layout early-only eqcheck-only \
         power-sources place-report image clean
 
@@ -155,3 +155,11 @@ image: place
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+# Everything that every landing runs: the model's own tests, the sign-off's
+# checks on the sources, and the flow to global placement with its checks.
+ci:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/gen_cases.py --check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) ci-flow RESULTS_DIR=build/ci

@@ -2,10 +2,11 @@
 
 # outline
 # The core holds the macros and the scan netlist's cells at the target
-# utilization, long side east-west. cell_area is the plan's estimate (um2)
-# until the RTL is frozen, and the placed netlist's measured area after.
+# utilization, long side east-west. cell_area (um2) is the placed cell area
+# measured at 16 lanes (1.183 mm2), scaled by the synthesized logic area of
+# 13 lanes against 16 (0.913).
 set macro_area 1.884e6
-set cell_area 0.70e6
+set cell_area 1.08e6
 set target_utilization 54.0
 set aspect_ratio 1.5
 set core_area [expr {($macro_area + $cell_area) / ($target_utilization / 100.0)}]
