@@ -15,6 +15,12 @@ write_db $::env(RESULTS_DIR)/3_2_repair.odb
 write_def $::env(RESULTS_DIR)/3_2_repair.def
 
 detailed_placement
+
+# Legalizing moves some cells far from the crowded pin edges, so setup is
+# repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
