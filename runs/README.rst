@@ -23,7 +23,7 @@ Runs
      - not routed
      - 3,067,000 (65% utilization)
    * - placement, 13 lanes, die 2,870 x 1,910 um (make place RESULTS_DIR=build/ci)
-     - 6d3e0c1
+     - 2ce71ca
      - detailed placement
      - -1.37
      - -1.53
