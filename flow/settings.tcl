@@ -41,7 +41,14 @@ set top_pin_pitch 9.6
 # routing
 # Metal1 is left to the rails and the cells' pins
 set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
 set route_adjustment 0.3
+# Global routing keeps more of Metal2 and Metal3 free, where the pins and the
+# rails' vias crowd, so that detailed routing finishes sooner.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # grid
 set rail_width 0.44
@@ -53,3 +60,17 @@ set top_strap_offset 13.6
 
 # placement
 set place_density 0.55
+
+# clock tree
+set clock_cluster_size 8
+set clock_buffer_distance 150.0
+set clock_max_skew 0.2
+# SRAM clock lead on the registers at the slow corner, and how far a tree
+# net's arrival may miss it
+set sram_clock_lead 0.9
+set sram_lead_window 0.15
+set sram_feed_trials 12
+set hold_margin 0.05
+set sram_clock_buffer sg13g2_buf_8
+# latency of the SRAM tree from its root's input, first guess
+set sram_branch_estimate 1.0

@@ -3,10 +3,13 @@
 include = ["signoff/moco.limits.toml", "signoff/moco_power.toml"]
 design = "design.json"
 
+[vars]
+results = "build/moco"
+
 [files]
-synth = "build/moco/synth/synth.v"
-def = "build/moco/6_final.def"
-gds = "build/moco/6_final.gds"
+synth = "$results/synth/synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
