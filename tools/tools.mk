@@ -13,6 +13,10 @@ PNR = $(LAYPNR) -exit
 
 # simulation
 SIMULATE = $(POPPY) sim
+# Netlists run without timing checks on the kit's functional cell models,
+# which are read as libraries.
+SIMULATE_GATES = $(SIMULATE) --threads $(THREADS) -nospecify +define+FUNCTIONAL
+SIMULATE_LIBRARY = -v
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through a
 # link and inputs in its working folder, so it runs in the real folder behind
@@ -20,6 +24,10 @@ SIMULATE = $(POPPY) sim
 # an x (a read past an array's end, say), an x of the RTL may take any value in
 # the netlist; else the netlist must agree whatever the x holds. Only exit 0
 # is a pass.
+# The scan outputs are tied low in the RTL and driven by the chains in the
+# layout, so they are taken off the reference (--remove-port) and off a copy of
+# the netlist, where they become plain wires. The job holds scan_en at 0.
+EQ_REMOVED_PORTS := scan_out
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -27,9 +35,17 @@ EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB) $(SLOW_
 define prove_equivalence
 rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
 $(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIB) $(SLOW_MACRO_LIBS)) \
+  $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
   --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(RTL_FILES) \
   > $(EQ_DIR)/reference.log 2>&1 && \
 cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v && \
+for port in $(EQ_REMOVED_PORTS); do \
+  sed -i -z -e "s/,\n *$$port);/);/" -e "s/\n *$$port,\n/\n/" \
+    -e "s/\n *output \(\[[0-9]*:0\] \)\?$$port;/\n wire \1$$port;/" $(EQ_DIR)/in/netlist.v; \
+  if grep -qE "^ *output .*\<$$port\>|^ *$$port[,)]" $(EQ_DIR)/in/netlist.v; then \
+    echo "$$port is still a port of the netlist copy"; exit 1; \
+  fi; \
+done && \
 cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages && \
 golden_x=free && \
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/reference.findings; then golden_x=dont_care; fi && \
