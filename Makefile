@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include scripts/scan.mk
 
 # design
 DESIGN_TOP := moco
@@ -64,7 +65,7 @@ define unless_unchanged
 	fi
 endef
 
-.PHONY: ci synth floorplan global-place place early eqcheck check-floorplan \
+.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff early eqcheck check-floorplan \
         check-floorplan-fails ci-flow check-layout early-only eqcheck-only \
         power-sources place-report image clean
 
@@ -86,11 +87,76 @@ global-place: floorplan
 	  $(PNR) flow/global_place.tcl > $(RESULTS_DIR)/3_1_global_place.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/3_1_global_place.log; exit 1; })
 
-place: global-place
-	$(call unless_unchanged,$(RESULTS_DIR)/3_3_detail_place.stamp,$(RESULTS_DIR)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_FILES),\
+# chains stitched by location on the first global placement
+scan: global-place
+	$(call unless_unchanged,$(RESULTS_DIR)/3_2_scan.stamp,$(RESULTS_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/3_2_scan.odb $(RESULTS_DIR)/3_2_scan.def $(RESULTS_DIR)/3_2_scan.v $(RESULTS_DIR)/scan_chains.txt,\
+	  $(PNR) flow/scan_stitch.tcl > $(RESULTS_DIR)/3_2_scan.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/3_2_scan.log; exit 1; })
+
+place: scan
+	$(call unless_unchanged,$(RESULTS_DIR)/3_3_detail_place.stamp,$(RESULTS_DIR)/3_2_scan.odb flow/detail_place.tcl $(FLOW_FILES),\
 	  $(SETTINGS),$(RESULTS_DIR)/3_3_detail_place.odb $(RESULTS_DIR)/3_3_detail_place.def,\
 	  $(PNR) flow/detail_place.tcl > $(RESULTS_DIR)/3_3_detail_place.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/3_3_detail_place.log; exit 1; })
+
+cts: place
+	$(call unless_unchanged,$(RESULTS_DIR)/4_2_cts_repair.stamp,$(RESULTS_DIR)/3_3_detail_place.odb flow/clock_tree.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/4_2_cts_repair.odb,\
+	  $(PNR) flow/clock_tree.tcl > $(RESULTS_DIR)/4_cts.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/4_cts.log; exit 1; })
+
+global-route: cts
+	$(call unless_unchanged,$(RESULTS_DIR)/5_1_global_route.stamp,$(RESULTS_DIR)/4_2_cts_repair.odb flow/global_route.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/5_1_global_route.odb,\
+	  $(PNR) flow/global_route.tcl > $(RESULTS_DIR)/5_1_global_route.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/5_1_global_route.log; exit 1; })
+
+route: global-route
+	$(call unless_unchanged,$(RESULTS_DIR)/5_2_route.stamp,$(RESULTS_DIR)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/5_2_route.odb,\
+	  $(PNR) flow/detail_route.tcl > $(RESULTS_DIR)/5_2_route.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/5_2_route.log; exit 1; })
+
+final: route
+	$(call unless_unchanged,$(RESULTS_DIR)/6_final.stamp,$(RESULTS_DIR)/5_2_route.odb flow/final.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,\
+	  $(PNR) flow/final.tcl > $(RESULTS_DIR)/6_final.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/6_final.log; exit 1; })
+
+# GDS from the final DEF with the kit's cell and SRAM layouts
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+gds: final
+	$(call unless_unchanged,$(RESULTS_DIR)/6_final_gds.stamp,$(RESULTS_DIR)/6_final.def scripts/def_to_gds.py $(CELL_GDS) $(KIT_FILES),\
+	  ,$(RESULTS_DIR)/6_final.gds,\
+	  python3 scripts/def_to_gds.py --def $(RESULTS_DIR)/6_final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN_TOP) \
+	    -o $(RESULTS_DIR)/6_final.gds > $(RESULTS_DIR)/6_final_gds.log 2>&1 \
+	  || { grep -v "No mapping" $(RESULTS_DIR)/6_final_gds.log | tail -n 20; exit 1; })
+
+# hand-off views: LEF, netlist, SDC and SPEF, and a Liberty model a corner
+export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export TYP_MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+VIEW_CORNERS := slow typ fast
+views: final
+	$(call unless_unchanged,$(RESULTS_DIR)/views.stamp,$(RESULTS_DIR)/6_final.odb flow/views.tcl $(FLOW_FILES) $(TYP_LIB) $(TYP_MACRO_LIBS),\
+	  $(SETTINGS),$(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/moco_$(corner).lib) $(RESULTS_DIR)/views/moco.lef,\
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(RESULTS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(RESULTS_DIR)/views_$$corner.log; exit 1; }; \
+	  done)
+
+# The whole sign-off on the final layout, then the project's own checks of
+# what the sign-off command does not judge. Every check runs; any failure fails.
+FINAL = $(RESULTS_DIR)/6_final
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) --out build/signoff/moco || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(FINAL).def || status=1; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
+	exit $$status
 
 # The early sign-off reads the constraints against the placed layout.
 early: place
@@ -117,14 +183,34 @@ check-floorplan-fails:
 
 # The flow that every landing runs: synthesis to global placement, then every
 # check on that layout; it fails if any check fails.
-CI_STAGE := $(RESULTS_DIR)/3_1_global_place
-ci-flow: global-place
+CI_STAGE := $(RESULTS_DIR)/3_2_scan
+ci-flow: scan
 	@status=0; \
 	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(CI_STAGE).def || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-fails || status=1; \
 	$(MAKE) --no-print-directory early-only EARLY_DEF=$(CI_STAGE).def || status=1; \
 	$(MAKE) --no-print-directory eqcheck-only EQ_NETLIST=$(CI_STAGE).v || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CI_STAGE).v || status=1; \
+	$(MAKE) --no-print-directory scan-sim-fails SCAN_NETLIST=$(CI_STAGE).v || status=1; \
+	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(CI_STAGE).v || status=1; \
+	$(MAKE) --no-print-directory reset-x-sim-fails || status=1; \
+	$(MAKE) --no-print-directory check-clock-fails || status=1; \
 	exit $$status
+
+# clock trees against the plan, on the final stage's figures
+check-clock: final
+	python3 scripts/check_clock.py --figures $(RESULTS_DIR)/6_clock.txt --settings flow/settings.tcl
+
+# The check must fail on the planted clock faults and name both.
+check-clock-fails:
+	@mkdir -p $(RESULTS_DIR)
+	@if python3 scripts/check_clock.py --figures tests/cases/bad_clock.txt --settings flow/settings.tcl \
+	    > $(RESULTS_DIR)/bad_clock.txt; then \
+	  echo "check_clock.py passed the bad clock figures"; exit 1; \
+	fi
+	@grep -q "^FAIL clk_skew:" $(RESULTS_DIR)/bad_clock.txt && grep -q "^FAIL sram_lead: T0.mem" $(RESULTS_DIR)/bad_clock.txt \
+	  || { echo "check_clock.py missed a planted fault"; cat $(RESULTS_DIR)/bad_clock.txt; exit 1; }
+	@echo "check_clock.py reported both planted faults"
 
 check-layout:
 	python3 scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl \

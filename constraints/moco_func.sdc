@@ -16,3 +16,17 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/moco_ports.sdc
+
+# scan ports, tester
+# The tester holds scan_in and ignores scan_out in functional mode, but the
+# chains still run from these ports into the flops' scan inputs and out of
+# the last flops, so they keep the tester's budgets of scan shift.
+set_load 0.010 [get_ports {scan_out[*]}]
+set_input_delay {*}$clk_outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$rec_outside -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$rec_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$clk_outside -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$rec_outside -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$rec_outside -min 0.0 [get_ports {scan_out[7]}]

@@ -1,6 +1,6 @@
 # Design repair and detailed placement
 
-read_db $::env(RESULTS_DIR)/3_1_global_place.odb
+read_db $::env(RESULTS_DIR)/3_2_scan.odb
 source flow/setup.tcl
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -9,10 +9,12 @@ read_sdc $::env(FLOW_SDC)
 # scan_en stays free in the flow, as in global placement
 unset_case_analysis [get_ports scan_en]
 
+# A buffer on every port, so that the neighbours see one known load and drive
+buffer_ports
 estimate_parasitics -placement
 repair_design
-write_db $::env(RESULTS_DIR)/3_2_repair.odb
-write_def $::env(RESULTS_DIR)/3_2_repair.def
+write_db $::env(RESULTS_DIR)/3_3_repair.odb
+write_def $::env(RESULTS_DIR)/3_3_repair.def
 
 detailed_placement
 

@@ -29,3 +29,28 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 5 >> $:
 report_clock_skew > $::env(RESULTS_DIR)/6_skew.txt
 report_design_area > $::env(RESULTS_DIR)/6_area.txt
 report_cell_usage -verbose > $::env(RESULTS_DIR)/6_cells.txt
+
+# clock figures at the slow corner, for the clock check
+source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
+set clock_figures [open $::env(RESULTS_DIR)/6_clock.txt w]
+foreach clock {clk rec_clk} {
+  set registers {}
+  set srams {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set srams [get_full_name $pin] $latency
+    } else {
+      lappend registers $latency
+    }
+  }
+  set registers [lsort -real $registers]
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  puts $clock_figures [format "%s registers %d" $clock [llength $registers]]
+  puts $clock_figures [format "%s latency_min_ns %.4f" $clock [lindex $registers 0]]
+  puts $clock_figures [format "%s latency_mean_ns %.4f" $clock $mean]
+  puts $clock_figures [format "%s latency_max_ns %.4f" $clock [lindex $registers end]]
+  dict for {pin latency} $srams {
+    puts $clock_figures [format "%s sram_lead_ns %.4f %s" $clock [expr {$mean - $latency}] $pin]
+  }
+}
+close $clock_figures

@@ -74,3 +74,4 @@ set hold_margin 0.05
 set sram_clock_buffer sg13g2_buf_8
 # latency of the SRAM tree from its root's input, first guess
 set sram_branch_estimate 1.0
+

@@ -19,7 +19,20 @@ MACRO_PLAN = {
 }
 DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
               "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
+FILLER = re.compile(r"sg13g2_(fill|decap)_\d+$")
 SCAN_TWINS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2"}
+
+# scan chains
+CHAINS = 8
+REC_CHAIN = 7
+CHAIN_BALANCE = 0.05
+CLOCK_GATE = "sg13g2_slgcp_1"
+CHAIN_BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+CHAIN_INVERTER = re.compile(r"sg13g2_inv_\d+$")
+CLOCK_BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+# Synchronizer stages are the flops of the moco_sync and moco_reset_sync
+# instances, which are all named u_*_sync in the RTL.
+SYNCHRONIZER = re.compile(r"(^|\.)u_\w+_sync\.[^.]+$")
 
 
 def read_settings(path):
@@ -40,17 +53,23 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Size and class of every macro."""
+    """Size, class and pin directions of every macro."""
     masters = {}
     for path in paths:
         name = None
+        pin = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": None, "size": None}
+                pin = None
+                masters[name] = {"class": None, "size": None, "pins": {}}
+            elif name and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
             elif name and words[0] == "CLASS" and masters[name]["class"] is None:
                 masters[name]["class"] = words[1]
             elif name and words[0] == "SIZE":
@@ -101,9 +120,12 @@ def read_def(path):
         for words in statements(pins):
             if words[0] != "-":
                 continue
-            item = {"layers": [], "rects": [], "placed": False, "special": "SPECIAL" in words}
+            item = {"layers": [], "rects": [], "placed": False, "special": "SPECIAL" in words,
+                    "direction": None}
             for index, word in enumerate(words):
-                if word == "LAYER":
+                if word == "DIRECTION":
+                    item["direction"] = words[index + 1]
+                elif word == "LAYER":
                     layer = words[index + 1]
                     rect = [float(words[index + k]) / units for k in (3, 4, 7, 8)]
                     item["layers"].append(layer)
@@ -200,12 +222,13 @@ def main():
                 max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]))
         core = core[:3] + (core[3] + masters_row_height(masters, components),)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
+        # Fillers and decaps only close the rows after routing.
         cell_area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
-                        for item in components.values())
+                        for item in components.values() if not FILLER.match(item["master"]))
         utilization = 100.0 * cell_area / core_area
         low, high = (float(value) for value in str(settings["utilization_band"]).split())
         report.check("utilization", low <= utilization <= high,
-                     "%.1f%% of the core (cells and macros), band %.0f%% to %.0f%%"
+                     "%.1f%% of the core (cells and macros, no fillers), band %.0f%% to %.0f%%"
                      % (utilization, low, high))
     else:
         report.check("utilization", False, "the DEF has no rows")
@@ -340,6 +363,7 @@ def main():
                         ", not " + unreached[0] if unreached else ""))
     else:
         report.check("scan_enable", False, "the DEF has no nets")
+    check_chains(report, design, masters, scan_flops)
 
     print("%d checks failed" % report.failed if report.failed else "all checks passed")
     return 1 if report.failed else 0
@@ -382,6 +406,166 @@ def trace_enable(nets, components):
                     seen.add(step)
                     pending.append(step)
     return reached
+
+
+def drivers(design, masters):
+    """The driving pin of every net: an input port or an instance's output."""
+    driven = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driven[net] = (instance, pin)
+                continue
+            master = design["components"].get(instance, {}).get("master")
+            if masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                driven[net] = (instance, pin)
+    return driven
+
+
+def clock_port(net, by_pin, driven, components, cache):
+    """The input port behind a clock net, through clock gates, buffers and
+    inverters, or None where another cell drives it."""
+    path = []
+    port = None
+    while net is not None and net not in cache:
+        path.append(net)
+        instance, pin = driven.get(net, (None, None))
+        master = components.get(instance, {}).get("master", "")
+        if instance == "PIN":
+            port = pin
+            break
+        if master == CLOCK_GATE and pin == "GCLK":
+            net = by_pin.get((instance, "CLK"))
+        elif CLOCK_BUFFER.match(master):
+            net = by_pin.get((instance, "A"))
+        else:
+            break
+    if net in cache:
+        port = cache[net]
+    for step in path:
+        cache[step] = port
+    return port
+
+
+def trace_chains(design, scan_flops, by_pin):
+    """Every chain from its scan_in port along SCD and Q, through buffers and
+    inverter pairs, to the scan_out port that it reaches."""
+    nets = design["nets"]
+    components = design["components"]
+
+    def successors(net):
+        """Scan flops whose SCD pin and scan_out ports that the net reaches
+        through buffers and pairs of inverters, and pins reached inverted."""
+        flops, ports, inverted = [], [], []
+        pending, seen = [(net, False)], {(net, False)}
+        while pending:
+            current, odd = pending.pop()
+            for instance, pin in nets.get(current, []):
+                master = components.get(instance, {}).get("master", "")
+                if instance == "PIN" and pin.startswith("scan_out["):
+                    (inverted if odd else ports).append(pin)
+                elif pin == "SCD" and instance in scan_flops:
+                    (inverted if odd else flops).append(instance)
+                elif pin == "A" and (CHAIN_BUFFER.match(master) or CHAIN_INVERTER.match(master)):
+                    step = (by_pin.get((instance, "Y" if CHAIN_INVERTER.match(master) else "X")),
+                            odd ^ bool(CHAIN_INVERTER.match(master)))
+                    if step[0] and step not in seen:
+                        seen.add(step)
+                        pending.append(step)
+        return flops, ports, inverted
+
+    chains = []
+    placed = {}
+    for index in range(CHAINS):
+        chain = {"index": index, "flops": [], "end": None, "fault": None}
+        chains.append(chain)
+        net = by_pin.get(("PIN", "scan_in[%d]" % index))
+        if net is None:
+            chain["fault"] = "scan_in[%d] drives nothing" % index
+            continue
+        while True:
+            flops, ports, inverted = successors(net)
+            last = chain["flops"][-1] if chain["flops"] else "scan_in[%d]" % index
+            if inverted:
+                chain["fault"] = "%s reaches %s inverted" % (last, inverted[0])
+                break
+            if len(flops) + len(ports) != 1:
+                chain["fault"] = "%s reaches %s" % (last, "no SCD pin or scan_out" if not flops + ports
+                                                    else ", ".join(sorted(flops + ports)[:3]))
+                break
+            if ports:
+                chain["end"] = ports[0]
+                break
+            flop = flops[0]
+            if flop in placed:
+                chain["fault"] = "%s leads back to %s of chain %d" % (last, flop, placed[flop])
+                break
+            placed[flop] = index
+            chain["flops"].append(flop)
+            net = by_pin.get((flop, "Q"))
+        if chain["end"] and chain["end"] != "scan_out[%d]" % index:
+            chain["fault"] = "ends on %s" % chain["end"]
+    return chains, placed
+
+
+def check_chains(report, design, masters, scan_flops):
+    if not design["nets"]:
+        for name in ("scan_chains", "scan_coverage", "scan_balance", "scan_clocks", "scan_ends"):
+            report.check(name, False, "the DEF has no nets")
+        return
+    by_pin = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            by_pin[connection] = net
+    chains, placed = trace_chains(design, scan_flops, by_pin)
+    complete = [chain for chain in chains if chain["fault"] is None]
+    lengths = ", ".join(str(len(chain["flops"])) for chain in complete)
+    report.check("scan_chains", len(complete) == CHAINS,
+                 "; ".join("chain %d: %s" % (chain["index"], chain["fault"]) for chain in chains
+                           if chain["fault"])
+                 or "%d chains from scan_in[i] to scan_out[i], of %s flops" % (CHAINS, lengths))
+
+    unplaced = sorted(scan_flops - set(placed))
+    report.check("scan_coverage", scan_flops and not unplaced,
+                 "%d of %d scan flops on one chain each%s"
+                 % (len(placed), len(scan_flops), ", not " + unplaced[0] if unplaced else ""))
+
+    clk_chains = [chain for chain in complete if chain["index"] != REC_CHAIN]
+    if len(clk_chains) == REC_CHAIN:
+        shortest = min(len(chain["flops"]) for chain in clk_chains)
+        longest = max(len(chain["flops"]) for chain in clk_chains)
+        report.check("scan_balance", longest <= shortest * (1 + CHAIN_BALANCE),
+                     "chains 0 to %d hold %d to %d flops, limit %.0f%% apart"
+                     % (REC_CHAIN - 1, shortest, longest, 100 * CHAIN_BALANCE))
+    else:
+        report.check("scan_balance", False, "only %d of chains 0 to %d traced" % (len(clk_chains), REC_CHAIN - 1))
+
+    driven = drivers(design, masters)
+    cache = {}
+    faults = []
+    for chain in chains:
+        wanted = "rec_clk" if chain["index"] == REC_CHAIN else "clk"
+        strays = [flop for flop in chain["flops"]
+                  if clock_port(by_pin.get((flop, "CLK")), by_pin, driven, design["components"], cache) != wanted]
+        if strays:
+            faults.append("chain %d: %d not on %s, such as %s"
+                          % (chain["index"], len(strays), wanted, strays[0]))
+    if not placed:
+        faults.append("no chain traced")
+    report.check("scan_clocks", not faults, "; ".join(faults) or
+                 "chains 0 to %d on clk and chain %d on rec_clk, traced through clock gates and buffers"
+                 % (REC_CHAIN - 1, REC_CHAIN))
+
+    faults = []
+    for chain in chains:
+        ends = [("starts", chain["flops"][:1]), ("ends", chain["flops"][-1:] if chain["end"] else [])]
+        faults += ["chain %d %s on %s" % (chain["index"], word, flop)
+                   for word, flops in ends for flop in flops if SYNCHRONIZER.search(flop)]
+    if not placed:
+        faults.append("no chain traced")
+    report.check("scan_ends", not faults, "; ".join(faults) or
+                 "no chain starts or ends on a synchronizer stage (instances named u_*_sync)")
 
 
 if __name__ == "__main__":

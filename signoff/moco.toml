@@ -55,6 +55,16 @@ scheme = "qualified"
 from = ["u_record.u_write.g_word*.fifo_word"]
 reason = "a FIFO word is read only after the synchronized write pointer has passed it"
 
+# In functional mode the scan ports keep the tester's budgets and loads of
+# scan shift, since the chains still run from and to them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # The chip drives clk and rst_n as it drives the ports.
 [[timing.port]]
 name = "clk"
