@@ -66,15 +66,11 @@
     "plusargs": [
       "+test=workload",
       "+test=notemplate",
-      "+test=constant",
-      "+test=slopes",
       "+test=packets",
       "+test=short",
       "+test=resets",
       "+test=backpressure",
-      "+test=flat",
-      "+test=template_timing",
-      "+test=edges"
+      "+test=template_timing"
     ]
   },
   "spec": "doc/plan.rst",

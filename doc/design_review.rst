@@ -19,7 +19,7 @@ verification plan) and the flow's (see runs/).
      - Shear of 1/64 row per pixel: rows 40 and 42 need word 7 in one beat, and with bank {r[0], w[0]} both ask the same bank, so the warp stalls (4 to 31 stalls a row)
      - high
      - Bank = {r[0], r[1] xor w[0]}, fetches decided two beats ahead, three-word windows a row, soonest needed first, fetches before writes, and the two interpolation stages merged to stay within seven cycles
-     - Schedule model (runs/ record of the row-buffer schedule); bench run ``slopes`` with zero output stalls
+     - Schedule model (runs/ record of the row-buffer schedule); bench run ``template_timing`` with zero output stalls
    * - DR-2
      - ``out_ready`` falls at output row 80. Input goes on to row 193 and band 4 finds all three slots in use
      - high
@@ -59,7 +59,7 @@ verification plan) and the flow's (see runs/).
      - A flat patch has all scores 0, and a strict maximum in raster order picks (-6, -6)
      - medium
      - Ties go to the shift nearest zero, no refinement with a zero denominator, a patch without contrast is invalid and takes its neighbours' value
-     - Bench run ``flat``
+     - Bench runs ``template_timing`` and ``backpressure``
    * - DR-10
      - The correlator channel's horizontal tracks are mostly taken by through buses
      - medium
@@ -69,7 +69,7 @@ verification plan) and the flow's (see runs/).
      - A bilinear weight of 16 does not fit in 4 bits, so a zero shift does not give the input
      - low
      - Weights 0 to 16, computed in one stage with rounding
-     - Bench runs ``notemplate`` (output equals input) and ``constant``
+     - Bench run ``notemplate`` (output equals input)
    * - DR-12
      - Uniform Metal5 straps miss the SRAMs' 38.8 um ``VDD!`` stubs on RB2, RB3, T0 and T1
      - low

@@ -106,7 +106,9 @@ an END word (opcode 0xFF).
                in the first cycle in which ``pix_ready`` can be high again
    0x21        ``rec_rst_n`` reset. ``rec_rst_n`` is driven low for data
                ``rec_clk`` cycles at this point of the stream, while the input
-               goes on
+               goes on. With data bit 31 set it is a test-mode reset instead
+               (see below), and data bits 23 to 0 give its hold in ``clk``
+               cycles
    0x30        ``out_ready`` pattern from here on. Data bits 31 to 16 give the
                mode: 0 always ready, 1 held low for data[15:0] x 1024 ``clk``
                cycles from the next output row boundary and then high, 2 random
@@ -147,6 +149,19 @@ skipped between them, saturating at 255. Around a reset the field must be at
 least the number that the rules force, and the testbench reports it. With
 ``rec_ready`` always high and no reset, no record may be skipped.
 
+A test-mode reset checks that ``test_mode`` bypasses the ``rec_clk`` side's
+reset synchronizer. The testbench raises ``test_mode``, parks ``rec_clk``
+low, pulls ``rec_rst_n`` low for two ``clk`` cycles (``rec_valid`` must be
+low meanwhile) and then gives ``rec_clk`` a single rising edge. With the
+synchronizer bypassed that edge starts the record side, so the records that
+arrive while ``rec_clk`` then stays parked for the hold wait in the FIFO.
+With a synchronized release the record side would still be in reset and
+would drop them. After the hold ``rec_clk`` runs again, and ``test_mode``
+falls four ``rec_clk`` cycles later, once the synchronizer's own stages are
+high. The reset starts once every earlier beat and idle word has been played,
+and the stimulus goes on during the hold. The case places it where the FIFO
+is empty, so the records are checked as if there had been no reset at all.
+
 The workload run prints three figures, spelled exactly as below, and other
 runs may print them too:
 
@@ -174,11 +189,12 @@ background with vignetting, 48 soft neurons, fine texture and a wide haze,
 with shot noise. A frame is the scene moved by a smooth displacement of a few
 raw pixels and rounded to 8 bits, and the template is the binning of the
 unmoved scene, so the true shift of every frame is known. A frame whose
-template is loaded costs about 550,000 cycles of registration in the
-testbench at 16 lanes (650,000 at 13), so no case has more than one such
-frame apart from the two paced ones, and frames whose registration is not the
-point run without a template. A faulty template packet unloads the template
-where a case needs a cheap frame after one with a template.
+template is loaded costs about 650,000 cycles of registration at 13 lanes,
+whatever else it does, so the features that need one are gathered into few
+frames. No case has more than one full frame with a template, besides frames
+cut by ``rst_n`` after band 0. Frames whose registration is not the point run
+without a template, and a faulty template packet unloads the template where a
+case needs a cheap frame after one with a template.
 
 .. table:: Cases
 
@@ -188,78 +204,95 @@ where a case needs a cheap frame after one with a template.
    workload         template, then a frame at 100 frames/s (row pacing 4023) with     1       1         1       98       0.41
                     neurons changing in brightness and nonrigid motion of up to 4
                     raw pixels
-   notemplate       two frames back to back at full rate without a template. The      2       0         2       196      0.72
-                    output equals the input, and every shift is zero and not
-                    measured
-   constant         one frame moved by (2, -3) raw pixels with noise above row 128    1       1         1       98       0.41
-                    and by one pixel in x without noise below it. A saturated
-                    72 x 72 corner makes patch (0, 0) flat, and a
-                    ``score_threshold`` of -1 makes it valid at (0, 0)
-   slopes           a sheared frame. The vertical shift rises along x up to column    1       1         1       98       0.41
-                    128 and falls beyond it, by 1/64, 1/32, 1/16, 3/32 and 1/8 pixel
-                    a pixel from band to band, at a different phase in each band.
-                    Neighbouring field values reach the limit of 16
-   packets          a malformed template header, a template, then malformed headers   2       1         2       98       0.81
+   notemplate       two frames at full rate without a template. The output equals     2       0         2       196      0.72
+                    the input, and every shift is zero and not measured. Between
+                    the frames a test-mode ``rec_rst_n`` stops ``rec_clk`` after
+                    one edge until a pause after row 79 of frame 1, so that band
+                    0 of frame 1 must wait in the FIFO
+   packets          a malformed template header, a template, then malformed headers   3       1         3       196      1.05
                     of other types (unknown type, reserved bits, wrong length),
-                    which leave the template loaded. Frame 0
-                    has records off, smoothing on and ``max_shift`` 10, which
-                    clamps. A configuration sent right after it, while its bands
-                    still register, switches records on, smoothing off and
-                    ``max_shift`` to 40. Then every kind of faulty payload (early
-                    ``pix_eol``, a beat without ``pix_pkt``, a ``pix_sof`` inside
-                    the payload, no ``pix_eol`` at the end), each of which leaves no
-                    template, so frame 1 runs without one and sends its records.
-                    Frame 0 must send no record
+                    which leave the template loaded. Frame 0 moves by up to 15 raw
+                    pixels, beyond the search range and past the image edges,
+                    with smoothing off and ``max_shift`` 40, which clamps. A
+                    configuration sent right after it, while its bands still
+                    register, would smooth, clamp at 6 and invalidate every
+                    patch. Then every kind of faulty payload (early ``pix_eol``, a
+                    beat without ``pix_pkt``, a ``pix_sof`` inside the payload, no
+                    ``pix_eol`` at the end), each of which leaves no template, so
+                    frame 1 runs without one, with the packet errors in its band
+                    0 records. A 72-row frame 2 has records off
    short            a 200-row frame ended by a normal frame, which has a misplaced    4       0         4       392      1.19
                     and a missing ``pix_eol`` and two rows and ten beats beyond row
-                    255, a 40-row frame ended by a template packet, a frame without
-                    a complete row, a template packet cut short by the ``pix_sof``
-                    of a 100-row frame, and that frame ended by a configuration
-                    packet
+                    255, a 40-row frame ended by a template packet, an idle gap
+                    while the next frame start is held, a frame without a complete
+                    row, a template packet cut short by the ``pix_sof`` of a
+                    100-row frame, and that frame ended by a configuration packet
    resets           ``rst_n`` in row 100 of a frame, dropped beats, ``rst_n`` after   3       1         3       140      0.63
                     2,000 beats of a template packet, then configuration
-                    (``max_shift`` 8) and template, each first beat offered in the
-                    first cycle after the reset, and a frame cut by ``rst_n`` in row
-                    80 once its band 0 has registered. Then a frame without a
-                    template, with ``rec_rst_n`` alone at its row 150
-   backpressure     ``out_ready`` held low for 128 x 1024 cycles from about output    3       1         3       294      0.87
-                    row 80 of a frame with a nonzero field, then random. A malformed
-                    template packet follows, then a 72-row frame with ``rec_ready``
-                    held low for 64 x 1024 cycles so that records drop, ``rst_n``
-                    with records queued, and another 72-row frame
-   flat             a 200-row frame with a saturated 72 x 72 corner, ended by a       1       1         1       98       0.37
-                    configuration packet. Its ``score_threshold`` lies between the
-                    ninth and tenth weakest patch, so the flat patch and a few
-                    others, most of them in the completed bands, are invalid and
-                    filled
-   template_timing  template, a frame at 100 frames/s, a new template right after     2       2         2       112      0.53
-                    its last row, and a frame of another scene, paced for its first
-                    8 rows, then at full rate and cut by ``rst_n`` in row 80 once
-                    its band 0 has registered
-   edges            smoothing off with ``max_shift`` 63 and shifts of up to 15 raw    2       1         2       98       0.77
-                    pixels, beyond the search range and reaching far past the image
-                    edges. A configuration sent right after the frame switches
-                    records off, and a faulty template packet lets the next frame
-                    run without a template
+                    (``max_shift`` 8) and a synthetic template, each first beat
+                    offered in the first cycle after the reset, and a synthetic
+                    frame cut by ``rst_n`` in row 80 once its band 0 has
+                    registered. Then a frame without a template, with
+                    ``rec_rst_n`` alone at its row 150
+   backpressure     a 240-row frame with a template, ended inside row 240. A          3       1         3       294      0.86
+                    saturated 72 x 72 corner and a ``score_threshold`` between
+                    the ninth and tenth weakest patch leave the flat patch and a
+                    few others invalid, to be filled. ``out_ready`` is held low
+                    for 128 x 1024 cycles from about output row 80 and is random
+                    after it. A malformed template packet ends the frame, then a
+                    72-row frame with ``rec_ready`` held low for 64 x 1024 cycles
+                    so that records drop, ``rst_n`` with records queued, and
+                    another 72-row frame
+   template_timing  template, then a sheared frame whose rows 0 to 223 come at full    2       2         2       112      0.53
+                    rate and whose band 6 rows come at 100 frames/s after a pause.
+                    Its vertical shift rises along x up to column 128 and falls
+                    beyond it, by 1/64, 1/32, 1/16, 3/32 and 1/8 pixel a pixel
+                    from band to band, at a different phase in each band, and
+                    neighbouring field values reach the limit of 16. A saturated
+                    72 x 72 corner makes patch (0, 0) flat, and a
+                    ``score_threshold`` of -1 makes it valid at (0, 0). A new
+                    template follows its last row, with an idle gap after the
+                    header, and then a frame of another scene, paced for its
+                    first 8 rows, then at full rate and cut by ``rst_n`` in row
+                    80 once its band 0 has registered
    ===============  ================================================================  ======  ========  ======  =======  ====
 
 Frames are counted in the table when they have at least one complete row.
-The files take 7.1 MB in all (2.4 MB compressed). The ``out_ready`` hold in
+The files take 5.4 MB in all (1.7 MB compressed). The ``out_ready`` hold in
 ``backpressure`` is placed in the stimulus just before input row 192, which
 the row buffer admits only when the warp has reached about output row 80, so
 the hold starts near output row 80 whatever the lane count. Band 3 is then
 registering, and the hold of 131,072 cycles outlasts a band's registration
 even at 12 lanes (107,520 cycles), so the input waits before row 193 and
-band 4 then waits with all three slots in use.
+band 4 then waits with all three slots in use. The frame ends inside a row,
+so the binning unit's completion first turns its pair-sum line back to the
+last complete row, and with a template the generated rows show in the scores
+of bands 5 and 6.
+
+In ``template_timing`` the first frame's rows 0 to 223 run at full rate, and
+an idle time of 100,000 cycles lets bands 0 to 5 finish before the 32 rows of
+band 6 are paced at 4023 cycles. When the template follows row 255, the
+correlator is busy with band 6 alone, as at 100 frames/s, at about half the
+cycles of a fully paced frame. The 16 idle cycles between the template's
+header and its payload must not let the payload in early.
 
 In ``resets`` and ``template_timing`` a frame with a template is cut by a
-``rst_n`` reset after an idle time of 120,000 cycles, which is a band at 12
+``rst_n`` reset after an idle time of 100,000 cycles, which is a band at 13
 lanes with some margin. Its band 0 records and output rows 0 to 32 are
 expected before the reset, so they show that the template (and in
 ``resets`` the configuration) was taken. Note that the testbench checks the
 output of a section that ends in a reset only as a prefix and its records as
-a subsequence, so these are checked as far as they arrive. At 16 lanes all of
+a subsequence, so these are checked as far as they arrive. At 13 lanes all of
 them arrive.
+
+The synthetic frame and template in ``resets`` are each a row profile plus a
+column profile, so every score is a row term plus a column term, and the
+band's refinement can be set exactly. The template has one row one level
+brighter than the rest, which reads the frame's binned row sums back along
+dy, and the frame's rows 12 and 13 are 5 and 1 brighter once every 32
+columns. This gives a = 1 and D = 9, so 8a falls one count short of D and
+the y fraction of 4/9 must round to 0. Bright columns two columns apart give
+dx = 2 binned pixels, which ``max_shift`` 8 clamps.
 
 Every header of type 0x02 unloads the template, also one that is malformed
 by its length. ``packets`` sends its malformed template header before the
@@ -326,40 +359,41 @@ Runs
                         wait), the band figure over all seven bands and
                         the stall figures, and the activity for power
    ``notemplate``       two frames without a template. Output equals the    DR-11
-                        input exactly and every record is a zero shift
-   ``constant``         constant shifts of (2, -3) and (0, 1) raw pixels    DR-11, DR-9
-                        against a template, in one frame. A flat patch
-                        that is valid picks (0, 0)
-   ``slopes``           shears of 1/64 to 1/8 row per pixel, rising and     DR-1
-                        falling in every band, at several sub-pixel
-                        phases. No output row may stall
+                        input exactly and every record is a zero shift.
+                        A test-mode ``rec_rst_n`` between them must lose
+                        no record
    ``packets``          malformed headers and payloads, packets cut short   DR-3          R2-4
                         by ``pix_sof`` or ``pix_pkt`` low, faulty
-                        template packets that unload the template, a
-                        configuration between frames that turns records
-                        off and on, and a clamp at ``max_shift``
+                        template packets that unload the template, large
+                        shifts against ``max_shift`` with smoothing off,
+                        a configuration between frames that would change
+                        every value of the frame before, and records off
    ``short``            a 200-row frame, misplaced and missing              DR-3          R2-1
                         ``pix_eol``, beats after row 255, a short frame
-                        ended by a template packet, a frame with no
-                        complete row, a frame ended by a configuration
+                        ended by a template packet, a held frame start
+                        after an idle gap, a frame with no complete row,
+                        a frame ended by a configuration
    ``resets``           ``rst_n`` in mid-frame, beats before the first      DR-3, DR-8    R2-2, R2-3
                         ``pix_sof``, ``rst_n`` inside a template packet,
                         configuration and template right after reset
-                        (shown in band 0 of their frame),
-                        ``rec_rst_n`` alone in mid-frame
-   ``backpressure``     ``out_ready`` held low for 131,072 cycles from      DR-2, DR-8    R2-3
-                        about output row 80, then random, a malformed
-                        template, ``rec_ready`` held low so that records
-                        are dropped and counted, ``rst_n`` with records
-                        queued
-   ``flat``             a saturated corner patch and a score threshold      DR-9
-                        that marks a few patches invalid, in a short
-                        frame with a template
-   ``template_timing``  a template right after a frame at 100 frames/s,     DR-7
-                        then the next frame paced and at full rate, up to
-                        its band 0. Prints the hold-off figure
-   ``edges``            large shifts against ``max_shift`` with smoothing                 R2-4
-                        off, then a new configuration for the next frame
+                        (shown in band 0 of their frame, with a fraction
+                        one count short of 1/2), ``rec_rst_n`` alone in
+                        mid-frame
+   ``backpressure``     ``out_ready`` held low for 131,072 cycles from      DR-2, DR-8,   R2-3
+                        about output row 80, then random, in a short        DR-9
+                        frame with a template, a flat patch and a score
+                        threshold that marks a few patches invalid. A
+                        malformed template, ``rec_ready`` held low so
+                        that records are dropped and counted, ``rst_n``
+                        with records queued
+   ``template_timing``  shears of 1/64 to 1/8 row per pixel, rising and     DR-1, DR-7,
+                        falling in every band, at several sub-pixel         DR-9
+                        phases, in a frame whose band 6 rows come at
+                        100 frames/s. No output row may stall, and a flat
+                        patch that is valid picks (0, 0). A template right
+                        after that frame, then the next frame paced and
+                        at full rate, up to its band 0. Prints the
+                        hold-off figure
    ===================  ==================================================  ============  ===========
 
 The rows DR-5, DR-10 and DR-12 are checked in the flow, not in simulation.
@@ -389,7 +423,8 @@ Checks
                                 of its synchronizer
    resets                       ``pix_ready`` and ``out_valid`` low while ``rst_n`` is low and for
                                 two ``clk`` edges after its release, ``rec_valid`` likewise for
-                                ``rec_rst_n``
+                                ``rec_rst_n``. After a test-mode ``rec_rst_n`` no record may be
+                                skipped
    unknowns                     no X on ``pix_ready``, ``out_valid`` or ``rec_valid`` once reset
                                 has acted, nor on data and markers while valid is high
    throughput                   at 100 frames/s with evenly spaced rows no row waits, as long as
@@ -422,50 +457,107 @@ case files may hold up to 524,288 words for stim.hex and exp_out.hex and
 Results
 ~~~~~~~
 
-The runs below were made with the RTL at commit 8681a85 (all units in, 16
-lanes), built as the sign-off does it (``verilator --binary --timing -j 4``,
-with the PDK's cell and SRAM models). Every run passes. The times are wall
-clock on a shared 15-core machine and vary with its load.
+The runs below were made with the RTL at commit fdb6db9 (13 lanes) by the
+sign-off's bench check, which builds the testbench with Verilator
+(``--binary --timing``, four build jobs, the PDK's cell and SRAM models) and
+adds up the CPU time of the runs. Every run passes. The times were taken on
+a shared 15-core machine and grow with its load, by about a fifth at a load
+of 15 in our runs.
 
 .. table:: Testbench runs in Verilator
 
-   ===================  ============  ========  ========================================
+   ===================  ============  ========  ===============================================
    run                  clk cycles    seconds   figures
-   ===================  ============  ========  ========================================
-   ``workload``         1,115,011     12.0      band_cycles 78,938, no stalls
-   ``notemplate``       40,576        0.7
-   ``constant``         566,475       4.9
-   ``slopes``           566,473       7.1       out_row_stalls 0
-   ``packets``          588,632       7.8
-   ``short``            79,482        1.0
-   ``resets``           161,826       1.4
-   ``backpressure``     682,828       7.9       template hold-off 155,541
-   ``flat``             566,475       8.0
-   ``template_timing``  1,267,943     17.2      template hold-off 74,928
-   ``edges``            584,379       4.8
-   total                6,220,100     73
-   ===================  ============  ========  ========================================
+   ===================  ============  ========  ===============================================
+   ``workload``         1,129,345     5.4       band_cycles 93,272, no stalls
+   ``notemplate``       52,574        0.3
+   ``packets``          705,484       3.4
+   ``short``            79,482        0.4
+   ``resets``           141,826       0.7
+   ``backpressure``     768,835       3.7
+   ``template_timing``  843,099       4.0       out_row_stalls 0, template hold-off 89,246
+   total                3,720,645     17.9
+   ===================  ============  ========  ===============================================
 
-The earlier cases, with two frames with a template in most runs, took
-13,498,403 cycles and 262 s at commit 27ffc49, against the 40 s that the
-sign-off allows for all runs together. The design then simulated at about
-50,000 cycles a second. With a pass-through stand-in in place of the design
-the testbench alone costs about 2 us a cycle, so most of the time is the
-design's, and a profile put about 40% of it in the simulator's trigger
-evaluation for the design's gated clocks. The current cases take 6,220,100
-cycles at 16 lanes. At 13 lanes each of the six full frames with a template
-outside the paced runs registers about 100,000 cycles longer, which gives
-about 6.85 million. The runs are still above the budget at this speed.
+The design simulates at about 210,000 cycles a second. With a stand-in
+module in place of the design the testbench ran 157,000 cycles in 0.1 s, and
+reading the case files takes a few hundredths of a second a run, so the time
+is almost all in the design's cycles. Of those, a frame with a template costs
+about 650,000 cycles of registration at 13 lanes, whatever else it checks.
+The eleven runs before this set took 6.8 million cycles and 30 s of CPU time
+on the same machine, with six full frames with a template at full rate and
+two paced ones. The former runs ``constant`` and ``slopes`` are now the
+first frame of ``template_timing``, ``flat`` is the frame of
+``backpressure`` and ``edges`` is frame 0 of ``packets``, and the first frame
+of ``template_timing`` no longer repeats the workload's fully paced frame.
+The waits for a band of a frame cut by ``rst_n`` were also shortened from
+a band at 12 lanes to one at 13.
 
-Under the four-state simulator (``poppy sim``), ``notemplate`` passes in
-6.3 s and ``resets`` in 55 s, six to nine times slower than Verilator. The
-SRAM models' hold checks report violations at every access in these
-zero-delay runs (1,528 warnings in ``resets``), which do not change any
-result.
+Under the four-state simulator every run passes too, with the same models,
+in 8.6 s for all seven.
 
 A run must be able to fail. ``notemplate`` was run against a copy of its
 expected files in which one output beat (beat 20,000) and one record (word
 49) had a bit flipped. It reported the record as not expected, the next
 record as skipping one expected record with ``rec_ready`` high and a
 ``dropped`` field of 0, and the output beat with the expected and the seen
-data, and ended with ``BENCH FAIL``.
+data, and ended with ``BENCH FAIL``. With a local copy of the reset
+synchronizer whose bypass was removed, the test-mode reset of
+``notemplate`` failed with 14 expected records skipped.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check (``--only bench,mutants``) catches 26 of the 30
+mutants drawn over all modules (at least 26 needed) and 15 of the 20 drawn in
+control logic (at least 14). Three survivors of the earlier runs are caught by
+stimuli made for them: the rounding pattern in ``resets`` catches a mutant
+of the peak unit's remainder test, the frame of ``backpressure`` that ends
+inside a row catches an inverted bit of the binning unit's pair-sum line on
+its way round, and the idle gap in ``short`` catches a mutant that raises
+``pix_ready`` while a frame start is held. The others cannot change an
+output, for these reasons:
+
+.. table:: Surviving mutants
+
+   =============================================  ==========================================================
+   mutant                                         why no run can show it
+   =============================================  ==========================================================
+   moco_warp_schedule.sv:128, bit 2 of the base   it only changes which row a younger look-ahead beat
+   row of the second look-ahead beat              prefetches. The window tag comes from the fetched row, so
+                                                  the beat finds its row missing and fetches it again when
+                                                  it is oldest, and no data can change. A stall would need
+                                                  the banks to run out of cycles, which the row-buffer
+                                                  schedule model never saw at the gradient limit, and in
+                                                  ``template_timing`` the mutant did not change the number
+                                                  of row-buffer reads
+   moco_field_band.sv:86, ``band_packet_error``   the register is loaded with a band's last patch, a cycle
+   without reset                                  before the band's records start, and is read only by them
+   moco_warp_queue.sv:149, data of the fourth     the write queue never holds more than two words. The
+   write-queue slot                               field's gradient limit is enforced inside the block, and
+                                                  the schedule model stays at two words for every field it
+                                                  swept up to that limit, as does every run here
+   moco_reset_sync.sv:26, select of the bypass    it delays by two ``clk`` edges, in test mode only, the
+   in the record unit's ``rst_n`` synchronizer    release of the record write side. The same ``rst_n``
+                                                  resets the pixel path, whose first record comes thousands
+                                                  of cycles later
+   moco_input.sv:348, band-buffer rule without    the row-buffer rule is the tighter one. Any row it admits
+   its ``!= 0`` term                              leaves at least one binned row of band-buffer margin, since
+                                                  the warp's oldest row never passes the correlator's next
+                                                  band. The least margin in all runs is 1
+   moco_input.sv:376, ``in_rows_done[7]``         both make the count read higher than the rows done (by 128
+   inverted, and moco_input.sv:217, bit 0 of      or 256, or as 2n - 1), which can only relax the warp's
+   ``rows_done_n`` stuck at 1                     rows-done test. That test never binds anyway: a row's band
+                                                  is final only 31 rows later, and the least margin over all
+                                                  runs is 48 rows against the 15 needed
+   moco_correlator.sv:385, ``run_start`` as the   a band starts only when the correlator is not busy, and the
+   condition in ``compute_batch``                 compute stage stops before a band finishes, so ``go`` is
+                                                  low whenever ``run_start`` is high and the register holds
+                                                  either way
+   moco_binning.sv:72, ``complete_busy``          it is read only while the input completes a short frame,
+   without reset                                  which starts with ``complete_valid``, and the generator
+                                                  sets it in that same cycle
+   =============================================  ==========================================================
+
+The margins quoted were measured with probes bound into the design for this
+purpose only, outside the testbench.

@@ -20,6 +20,7 @@ FILES = ("stim.hex", "exp_out.hex", "exp_rec.hex")
 ROW_PACING_100FPS = 4023
 RESET_CYCLES = 8
 REC_RESET_CYCLES = 4
+TEST_MODE_FLAG = 1 << 31
 
 # An error is kept this many cycles away from the moment a band becomes
 # ready, so that the binning unit's latency cannot move it to another band.
@@ -30,8 +31,30 @@ SHORT_ROWS = 72
 # band's registration at 12 lanes (107,520 cycles)
 OUT_HOLD = 128
 
-# wait for band 0 of a frame cut by a reset, a band at 12 lanes with margin
-BAND_WAIT = 120000
+# wait for band 0 of a frame cut by a reset, a band at 13 lanes with margin
+BAND_WAIT = 100000
+
+# rows of the short frame with a template in backpressure, and the beats of
+# the row that its end cuts off
+SHORT_TEMPLATE_ROWS = 240
+CUT_BEATS = 20
+
+# pause in template_timing after row 223. Row 223 is admitted once band 3 is
+# final, and the pause with the 31 paced rows after it (224,700 cycles) must
+# outlast bands 4 and 5 (215,000 cycles at 12 lanes), so that the correlator
+# is idle when band 6 becomes ready, as at 100 frames/s
+CATCH_UP = 100000
+
+# idle cycles between a template header and its payload, during which the
+# payload must stay held off
+TEMPLATE_GAP = 16
+
+# notemplate: idle after frame 0 until its output and records are out, and
+# the time that rec_clk stays stopped after the test-mode reset, which ends
+# in the pause after row 79 of frame 1
+DRAIN = 4000
+REC_CLOCK_HOLD = 8000
+FRAME_PAUSE = 8000
 
 
 # Random numbers
@@ -179,9 +202,11 @@ class Stimulus:
         self.header(mm.TYPE_CONFIG, 1)
         self.beat(mm.PKT | mm.EOL, word)
 
-    def template(self, template, payload_beats=4096, last_eol=True):
+    def template(self, template, payload_beats=4096, last_eol=True, gap=0):
         words = np.ascontiguousarray(template, dtype=np.uint8).view("<u4").ravel().tolist()
         self.header(mm.TYPE_TEMPLATE, 4096)
+        if gap:
+            self.idle(gap)
         for n in range(payload_beats):
             last = n == 4095
             self.beat(mm.PKT | (mm.EOL if last and last_eol else 0), words[n])
@@ -199,6 +224,19 @@ class Stimulus:
 
     def rec_reset(self, cycles=REC_RESET_CYCLES):
         self.beat(mm.OP_REC_RESET, cycles)
+
+    def test_rec_reset(self, hold):
+        """rec_rst_n pulse in test mode, with rec_clk stopped for hold clk cycles after one edge."""
+        self.beat(mm.OP_REC_RESET, TEST_MODE_FLAG | hold)
+
+    def rows(self, image, first, last):
+        """Beats of rows first to last - 1 of a frame, for cases that pause or reconfigure inside it."""
+        frame = Stimulus()
+        frame.frame(image)
+        self.words.extend(frame.words[first * mm.BEATS:last * mm.BEATS])
+        if first == 0:
+            self.frames += 1
+            self.template_frames += self.loaded
 
     def out_ready(self, mode=0, count=0):
         self.beat(mm.OP_OUT_READY, (mode << 16) | count)
@@ -228,31 +266,26 @@ def case_notemplate():
     rng = Random(102)
     scene = Scene(2)
     s = Stimulus()
-    for _ in range(2):
-        dy, dx = smooth_motion(rng, 3.0)
-        s.frame(scene.image(dy, dx, rng, scene.activity(rng)))
+    dy, dx = smooth_motion(rng, 3.0)
+    s.frame(scene.image(dy, dx, rng, scene.activity(rng)))
+
+    # Test-mode rec_rst_n once frame 0 is out. rec_clk then gives a single
+    # edge and stops until the pause in frame 1, so band 0 of frame 1 is kept
+    # only if the bypassed synchronizer let the record side start at once.
+    s.idle(DRAIN)
+    s.test_rec_reset(REC_CLOCK_HOLD)
+    dy, dx = smooth_motion(rng, 3.0)
+    image = scene.image(dy, dx, rng, scene.activity(rng))
+    s.rows(image, 0, 80)
+    s.idle(FRAME_PAUSE)
+    s.rows(image, 80, mm.ROWS)
     return s
 
 
-def case_constant():
-    rng = Random(103)
-    scene = Scene(3, flat_corner=72)
-    y, _ = grid()
-
-    # (2, -3) with noise above row 128, (0, 1) without noise below it
-    image = np.where(y < 128, scene.image(2.0, -3.0, rng), scene.image(0.0, 1.0))
-
-    s = Stimulus()
-    s.config(mm.config_word(score_threshold=-1))
-    s.template(scene.template())
-    s.frame(image)
-    s.config(mm.CONFIG_RESET)
-    return s
-
-
-def case_slopes():
+def sheared_frame():
+    """Scene and frame of shears from 1/64 to 1/8 pixel a pixel, and their template."""
     rng = Random(104)
-    scene = Scene(4)
+    scene = Scene(4, flat_corner=72)
     y, x = grid()
     centres = 32.0 * np.arange(mm.BANDS) + 32.0
 
@@ -263,19 +296,16 @@ def case_slopes():
     slope = np.interp(y, centres, slopes)
     phase = np.interp(y, centres, phases)
     shift_y = slope * (48.0 - np.abs(x - 128.0)) + phase
-
-    s = Stimulus()
-    s.template(scene.template())
-    s.frame(scene.image(shift_y, np.zeros_like(x), rng))
-    return s
+    return scene.template(), scene.image(shift_y, np.zeros_like(x), rng)
 
 
 def case_packets():
     rng = Random(105)
-    scene = Scene(5)
+    scene = Scene(12)
+    y, x = grid()
     template = scene.template()
-    first = mm.config_word(smooth_en=1, record_en=0, max_shift=10)
-    second = mm.config_word(smooth_en=0, record_en=1, max_shift=40)
+    first = mm.config_word(smooth_en=0, record_en=1, max_shift=40)
+    second = mm.config_word(smooth_en=1, record_en=1, max_shift=6, score_threshold=0x7FFFFF)
     unused = mm.config_word(smooth_en=0, record_en=0, max_shift=2, score_threshold=0x7FFFFF)
     words = np.ascontiguousarray(template_image(template)).view("<u4").ravel().tolist()
     s = Stimulus()
@@ -299,9 +329,13 @@ def case_packets():
     s.header(mm.TYPE_CONFIG, 1)
     s.beat(mm.PKT, unused)
 
-    # frame 0 with the template, records off
-    dy, dx = smooth_motion(rng, 3.0)
-    s.frame(scene.image(dy + 2.0, dx - 2.0, rng))
+    # Frame 0 moves by up to 15 raw pixels, beyond the search range and far
+    # past the image edges, with smoothing off and a clamp at 40.
+    s.frame(scene.image(8.0 + 7.0 * np.sin(2 * np.pi * x / 300), -9.0 + 6.0 * np.cos(2 * np.pi * y / 280), rng))
+
+    # Settings for frame 1 while frame 0 still registers. Had any band of
+    # frame 0 taken them, its values would be smoothed, clamped at 6 and
+    # filled, since the threshold makes every patch invalid.
     s.config(second)
     s.idle(ERROR_GAP)
     s.header(mm.TYPE_CONFIG, 1)
@@ -324,9 +358,14 @@ def case_packets():
         s.beat(mm.EOL if n == 2 else 0, 0x02020202)
     s.template(template, last_eol=False)
 
-    # frame 1 without a template, records on
+    # frame 1 without a template, its band 0 records carrying the packet
+    # errors, then a short frame 2 with records off and max_shift above 55
     dy, dx = smooth_motion(rng, 3.0)
     s.frame(scene.image(dy, dx, rng))
+    s.config(mm.config_word(record_en=0, max_shift=63))
+    dy, dx = smooth_motion(rng, 2.0)
+    s.frame(scene.image(dy, dx, rng), rows=SHORT_ROWS)
+    s.config(mm.CONFIG_RESET)
     return s
 
 
@@ -343,8 +382,12 @@ def case_short():
     dy, dx = smooth_motion(rng, 2.0)
     s.frame(scene.image(dy, dx, rng), rows=40, extra_beats=20)
 
+    # After the template the 40-row frame is still being sent out, which
+    # holds row 0 of the next frame. pix_ready must stay low through an idle
+    # gap before its first beat.
     template = scene.template()
     s.template(template)
+    s.idle(8)
     s.frame(scene.image(0.0, 0.0, rng), rows=0, extra_beats=20)
 
     # The next frame's pix_sof cuts a template packet short, which unloads the
@@ -358,6 +401,32 @@ def case_short():
     s.frame(scene.image(dy, dx, rng), rows=100)
     s.config(mm.CONFIG_RESET)
     return s
+
+
+def rounding_pattern():
+    """Raw frame and template whose band 0 refines dy one count short of a half step.
+
+    The template is a row profile plus a column profile, so every score is a
+    row term plus a column term. Its row profile is flat but for one row
+    (binned row 12) that is one level brighter, so the row term reads back
+    the frame's binned row sums along dy. Rows 12 and 13 of the frame get 5
+    and 1 more once in every 32 columns, which gives a = 1 and D = 9: 8a is
+    one short of D, so the fraction of 4/9 rounds to 0 and dy8 = 0. Bright
+    columns every 16, two columns further right in the frame than in the
+    template, give dx = 2 binned pixels (dx8 = 16).
+    """
+    rows = np.full(mm.BINNED, 100)
+    columns = np.where(np.arange(mm.BINNED) % 16 == 10, 40, 0)
+    binned = rows[:, None] + columns[None, :]
+    binned[12, 3::32] += 5
+    binned[13, 3::32] += 1
+    raw = np.repeat(np.repeat(binned, 2, axis=0), 2, axis=1).astype(np.uint8)
+
+    template_rows = np.full(mm.BINNED, 60)
+    template_rows[12] = 61
+    template_columns = np.where(np.arange(mm.BINNED) % 16 == 8, 50, 0)
+    template = (template_rows[:, None] + template_columns[None, :]).astype(np.uint8)
+    return raw, template
 
 
 def case_resets():
@@ -377,12 +446,12 @@ def case_resets():
     s.reset()
 
     # Configuration and template right after the reset. The frame is cut by
-    # the next reset once band 0 has had time to register at 12 lanes, so its
-    # records show both, the clamp at 8 included.
+    # the next reset once band 0 has had time to register, so its records
+    # show both: dx clamped at 8, and dy at 0 from a fraction just below 1/2.
+    raw, pattern = rounding_pattern()
     s.config(mm.config_word(max_shift=8))
-    s.template(template)
-    dy, dx = smooth_motion(rng, 3.0)
-    s.frame(scene.image(dy, dx, rng), rows=80, extra_beats=10)
+    s.template(pattern)
+    s.frame(raw, rows=80, extra_beats=10)
     s.idle(BAND_WAIT)
     s.reset()
 
@@ -398,16 +467,26 @@ def case_resets():
 
 def case_backpressure():
     rng = Random(108)
-    scene = Scene(8)
+    scene = Scene(8, flat_corner=72)
+    template = scene.template()
     s = Stimulus()
-    s.template(scene.template())
+
+    dy, dx = smooth_motion(rng, 3.0)
+    image = scene.image(dy + 1.5, dx - 1.0, rng)
+    last_row = SHORT_TEMPLATE_ROWS - 1
+
+    # Threshold between the ninth and tenth weakest patches, so that the flat
+    # corner patch and a few with contrast are invalid and filled.
+    probe = mm.register_frame(image, last_row, mm.Settings(mm.config_word(score_threshold=-(1 << 23))), template)
+    scores = np.sort(probe.best.ravel())
+    threshold = min(int((scores[8] + scores[9]) // 2), (1 << 23) - 1)
+    s.config(mm.config_word(score_threshold=threshold))
+    s.template(template)
 
     # The hold starts when row 191 has been taken, which the row buffer
     # allows only once the warp is near output row 80.
-    dy, dx = smooth_motion(rng, 3.0)
-    image = scene.image(dy + 1.5, dx - 1.0, rng)
     rows = Stimulus()
-    rows.frame(image)
+    rows.frame(image, rows=SHORT_TEMPLATE_ROWS, extra_beats=CUT_BEATS)
     s.words.extend(rows.words[:192 * mm.BEATS])
     s.out_ready(1, OUT_HOLD)
     s.words.extend(rows.words[192 * mm.BEATS:230 * mm.BEATS])
@@ -416,8 +495,10 @@ def case_backpressure():
     s.frames += 1
     s.template_frames += 1
 
+    # The malformed template's header ends the frame inside row 240, so the
+    # completion first turns the pair-sum line back to row 239.
     s.idle(ERROR_GAP)
-    s.template(scene.template(), payload_beats=64)
+    s.template(template, payload_beats=64)
     s.beat(mm.PKT | mm.EOL, 0)
     s.out_ready(0)
     s.rec_ready(1, 64)
@@ -433,87 +514,48 @@ def case_backpressure():
     return s
 
 
-def case_flat():
-    rng = Random(109)
-    scene = Scene(9, flat_corner=72)
-    template = scene.template()
-    dy, dx = smooth_motion(rng, 1.5)
-    image = scene.image(dy, dx, rng)
-    rows = 200
-
-    # Threshold between the ninth and tenth weakest patches, so that a few
-    # patches with contrast are invalid besides the flat one.
-    probe = mm.register_frame(image, rows - 1, mm.Settings(mm.config_word(score_threshold=-(1 << 23))), template)
-    scores = np.sort(probe.best.ravel())
-    threshold = int((scores[8] + scores[9]) // 2)
-    threshold = min(threshold, (1 << 23) - 1)
-
-    s = Stimulus()
-    s.config(mm.config_word(score_threshold=threshold))
-    s.template(template)
-    s.frame(image, rows=rows)
-    s.config(mm.CONFIG_RESET)
-    return s
-
-
 def case_template_timing():
     rng = Random(110)
-    first = Scene(10)
     second = Scene(11)
     s = Stimulus()
-    s.template(first.template())
+
+    # The first frame is the sheared one. Its saturated corner makes patch
+    # (0, 0) flat, and a threshold of -1 makes the all-zero scores valid, so
+    # the tie rule shows as (0, 0).
+    template, image = sheared_frame()
+    s.config(mm.config_word(score_threshold=-1))
+    s.template(template)
+
+    # Rows 0 to 223 at full rate, a pause in which bands 0 to 5 register,
+    # then the 32 rows of band 6 at 100 frames/s. The template after row 255
+    # then finds the correlator on band 6 alone, as after a frame at
+    # 100 frames/s.
+    s.rows(image, 0, 224)
+    s.idle(CATCH_UP)
     s.pacing(ROW_PACING_100FPS)
-    dy, dx = smooth_motion(rng, 3.0)
-    s.frame(first.image(dy, dx, rng))
-    s.template(second.template())
+    s.rows(image, 224, mm.ROWS)
+    s.template(second.template(), gap=TEMPLATE_GAP)
 
     # The next frame is paced for a few rows and then sent at full rate up to
     # row 79. It is cut by a reset once its band 0 has registered.
     dy, dx = smooth_motion(rng, 3.0)
     image = second.image(dy, dx, rng)
-    rows = Stimulus()
-    rows.frame(image)
-    s.words.extend(rows.words[:8 * mm.BEATS])
+    s.rows(image, 0, 8)
     s.pacing(0)
-    s.words.extend(rows.words[8 * mm.BEATS:80 * mm.BEATS])
-    s.frames += 1
-    s.template_frames += 1
+    s.rows(image, 8, 80)
     s.idle(BAND_WAIT)
     s.reset()
-    return s
-
-
-def case_edges():
-    rng = Random(111)
-    scene = Scene(12)
-    y, x = grid()
-    s = Stimulus()
-    s.config(mm.config_word(smooth_en=0, max_shift=63))
-    s.template(scene.template())
-    s.frame(scene.image(8.0 + 7.0 * np.sin(2 * np.pi * x / 300), -9.0 + 6.0 * np.cos(2 * np.pi * y / 280), rng))
-
-    # New settings while frame 0 still registers, then a faulty template
-    # packet, so that frame 1 runs without a template and sends no record.
-    s.config(mm.config_word(smooth_en=1, record_en=0, max_shift=6))
-    s.idle(ERROR_GAP)
-    s.template(scene.template(), payload_beats=64)
-    s.beat(mm.PKT | mm.EOL, 0)
-    s.frame(scene.image(-3.0 + 2.0 * np.cos(2 * np.pi * x / 256), 4.0 - 2.0 * np.sin(2 * np.pi * y / 256), rng))
     return s
 
 
 CASE_LIST = {
     "workload": case_workload,
     "notemplate": case_notemplate,
-    "constant": case_constant,
-    "slopes": case_slopes,
     "packets": case_packets,
     "short": case_short,
     "resets": case_resets,
     "backpressure": case_backpressure,
-    "flat": case_flat,
     "template_timing": case_template_timing,
-    "edges": case_edges,
 }
 
 
