@@ -65,7 +65,7 @@ define unless_unchanged
 	fi
 endef
 
-.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff early eqcheck check-floorplan \
+.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff pin-orders early eqcheck check-floorplan \
         check-floorplan-fails ci-flow check-layout early-only eqcheck-only \
         power-sources place-report image clean
 
@@ -146,12 +146,23 @@ views: final
 	    || { tail -n 20 $(RESULTS_DIR)/views_$$corner.log; exit 1; }; \
 	  done)
 
+# pin orders for the neighbours, from the final DEF; the committed copies in
+# views/ must equal these
+pin-orders: final
+	mkdir -p $(RESULTS_DIR)/views
+	for edge in west east; do \
+	  python3 scripts/pin_order.py --def $(RESULTS_DIR)/6_final.def --edge $$edge \
+	    --source "the final DEF of make final" -o $(RESULTS_DIR)/views/moco_$${edge}_pins.txt; \
+	done
+
 # The whole sign-off on the final layout, then the project's own checks of
 # what the sign-off command does not judge. Every check runs; any failure fails.
 FINAL = $(RESULTS_DIR)/6_final
-signoff: gds views
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+signoff: gds views pin-orders
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) --out build/signoff/moco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) --out build/signoff/moco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(FINAL).def || status=1; \

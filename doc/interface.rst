@@ -43,7 +43,12 @@ raises valid holds the beat unchanged until it is taken.
    scan_out        8      out   both       scan chain outputs
    ==============  =====  ====  =========  ==============================================
 
-In functional mode ``scan_en`` and ``test_mode`` must be low.
+In functional mode ``scan_en`` and ``test_mode`` must be low. ``scan_in`` is
+then ignored, and ``scan_out`` shows the last flop of each chain and carries
+no data that a neighbour may use. In scan shift, chains 0 to 6 shift on
+``clk`` and chain 7 on ``rec_clk``, each by one flop a cycle, with both
+resets held high. A chain's length is in the stitch's list of the layout
+(1,510 or 1,511 flops on ``clk`` and 68 on ``rec_clk``).
 
 Input stream
 ------------

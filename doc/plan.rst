@@ -530,25 +530,36 @@ prefetch absorbs the delay.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.5:1, long side east-west, sized at RTL
-freeze for 54% starting utilization. The first estimate is derived from the
-macro area and the expected standard-cell area after scan insertion:
+The die is a rectangle of about 1.5:1, long side east-west, sized for 54%
+starting utilization and fixed at RTL freeze. The first estimate came from
+the macro area and an expected 0.70 mm2 of standard cells, and gave
+2,680 x 1,790 um. The frozen outline is derived from the standard-cell area
+measured on the placed 13-lane design, after scan swap, port buffers and
+design repair, and before the clock tree:
 
-.. list-table:: Outline estimate
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
 
    * - item
-     - area
+     - area or size
    * - six 1024x64 macros, 784.48 x 336.46 um
      - 1.584 mm2
    * - two 512x64 macros, 784.48 x 191.34 um
      - 0.300 mm2
-   * - standard cells after scan (estimate)
-     - 0.70 mm2
-   * - core at 54% utilization
-     - 4.8 mm2
-   * - die at 1.5:1
-     - 2,680 x 1,790 um
+   * - standard cells, placed (measured)
+     - 1.089 mm2
+   * - cells and macros at 54%
+     - 5.505 mm2
+   * - die at 1.5:1, rounded to 10 um
+     - 2,870 x 1,910 um (5.482 mm2)
+   * - core, 7.56 um inside the die
+     - 2,854.9 x 1,894.9 um (5.410 mm2)
+
+The width is the square root of 1.5 times the area (2,874 um) and the height
+is the width over 1.5, both rounded to 10 um. On this core the placed design
+fills 55.0%, and the routed one 56% with the clock trees, hold buffers and
+antenna diodes. The flow's floorplan check holds the placed utilization to
+51% to 57%.
 
 The macros form two columns of four, with a logic column between them and
 logic regions to the west and east. Every macro has its pins on one long
@@ -567,25 +578,25 @@ horizontal channel. From south to north:
      - warp addressing, field interpolation
      - RB1, MX
    * - warp channel, 220 um
-     - capture regis
-     - ters, row windows, gather and resamplin
-     - g, write queue
+     - capture registers, row windows, gather and resampling, write queue
+     - (across the channel)
+     - (across the channel)
    * - 336 um
      - RB2, R0
      - peak unit, shift-field unit
      - RB3, R0
    * - 40 um
-     - blank edges f
-     - acing each other
+     - blank macro edges facing each other
+     - 
      - 
    * - 336 um
      - T0, MX
      - template windows
      - T1, MX
-   * - correlator, 310 um
-     - capture regis
-     - ters, lanes along the channel, score re
-     - gisters
+   * - correlator channel, 310 um
+     - capture registers, lanes along the channel, score registers
+     - (across the channel)
+     - (across the channel)
    * - 191 um
      - B0, R0
      - 
@@ -625,13 +636,23 @@ sparse, because the channels' horizontal tracks carry the buses.
 Clock tree
 ----------
 
-There is one tree for ``clk`` and one for ``rec_clk``, both rooted in the
-middle of the west edge, with the kit's fanout limit of 8 on every net. The
-eight SRAM clock pins hang on an early branch that leads the registers by
-about 0.9 ns at the slow corner (about 0.43 ns at the fast corner). The
-macros' input hold times are large (A_DIN 1.0 ns and A_ADDR 0.85 ns at the
-slow corner), and the lead clears hold at their inputs without delay cells
-while it adds to the read margin.
+There is one tree for ``clk`` and one for ``rec_clk``, both rooted at the
+clock pins in the middle of the west edge, with the kit's fanout limit of 8
+on every net and buffers at most 151 um apart. The register tree of ``clk``
+is balanced over its 10,576 registers, clock gates included, and reaches
+them after about 3.4 ns at the slow corner.
+
+The eight SRAM clock pins hang on an early branch that leads the registers
+by about 0.9 ns at the slow corner. The macros' input hold times are large
+(A_DIN 1.0 ns and A_ADDR 0.85 ns at the slow corner), and the lead clears
+hold at their inputs with few delay cells while it adds to the read margin.
+The branch is a small tree of its own, built over the eight pins from a root
+buffer at their middle. The root is fed from the net of the register tree
+whose arrival gives the lead, picked by arrival and distance. The stub to the
+root adds a delay that estimates foretell poorly, so the flow tries the
+twelve best candidates and keeps the one nearest the aim. It must land within
+0.15 ns of 0.9 ns, and the clock check holds the extracted leads to the same
+window.
 
 Sizing
 ------

@@ -1,12 +1,12 @@
 # Block settings, by stage of the flow
 
 # outline
-# The core holds the macros and the scan netlist's cells at the target
-# utilization, long side east-west. cell_area (um2) is the placed cell area
-# measured at 16 lanes (1.183 mm2), scaled by the synthesized logic area of
-# 13 lanes against 16 (0.913).
+# The core holds the macros and the standard cells at the target
+# utilization, long side east-west. cell_area (um2) is the standard-cell area
+# measured on the placed 13-lane design, after scan swap, port buffers and
+# design repair. The outline is fixed from here on.
 set macro_area 1.884e6
-set cell_area 1.08e6
+set cell_area 1.089e6
 set target_utilization 54.0
 set aspect_ratio 1.5
 set core_area [expr {($macro_area + $cell_area) / ($target_utilization / 100.0)}]

@@ -11,6 +11,11 @@ synth = "$results/synth/synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+# pin orders written for the neighbours
+[[rebuilt]]
+committed = "views/moco_*_pins.txt"
+built = "$results/views/moco_*_pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/moco_func.sdc"]
@@ -73,3 +78,8 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "rst_n"
 driver = "sg13g2_buf_4"
+
+# outline, fixed at RTL freeze: 2,870 x 1,910 um
+[[goal]]
+figure = "die_area_um2"
+max = 5481700
