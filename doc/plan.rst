@@ -659,7 +659,12 @@ Sizing
 
 ``LANES`` is a parameter of ``moco`` from 12 to 24, fixed at the first
 synthesis to come nearest 31,000 placed cells. The counts behind the choice
-are in the run records.
+are in the run records. The planned size was an estimate, and the block is
+larger than it at any lane count: at 13 lanes it synthesizes to about 49,700
+cells, places at about 57,600 and routes at about 62,100 (fillers and decaps
+not counted), mostly because of the 10,644 scan flops with their reset and
+the buffers that repair adds. The plan's size is corrected to these
+figures, and the outline follows the measured area.
 
 Unit interfaces
 ---------------

@@ -31,12 +31,62 @@ Runs
      - 0.0995 final global-placement overflow
      - not routed
      - 2,979,059 (55% utilization, 58,377 cells)
+   * - placement, 13 lanes, setup repair on the legal placement (make place)
+     - 803e5a6
+     - detailed placement
+     - +1.23
+     - 0
+     - -0.64 (before the clock tree)
+     - 0.0995 final global-placement overflow
+     - not routed
+     - 2,971,676 (55% utilization, 57,564 cells)
+   * - trial route without chains, sign-off timing and layout groups (first-route.rst)
+     - f9c4c07
+     - GDS
+     - -3.41 (constraints read without the built tree)
+     - -190.3
+     - +0.04
+     - 0 (global route, all edges with free tracks)
+     - 0 (router)
+     - 3,025,731
+   * - the same with the tree flag and port buffers (first-route.rst)
+     - f9c4c07
+     - GDS
+     - +1.05
+     - 0
+     - +0.024
+     - 0
+     - 0 (router)
+     - 3,025,731
+   * - first full sign-off, stitched chains (first-route.rst)
+     - 5977a9c
+     - full sign-off
+     - -2.22 (scan ports in functional mode)
+     - -13.75
+     - +0.030
+     - 0
+     - 0 (sign-off DRC)
+     - 3,025,464 (56% utilization)
+   * - full sign-off, SIGNOFF PASS (signoff.rst)
+     - ff1abe6
+     - full sign-off
+     - +0.849 (func), +1.286 (shift)
+     - 0
+     - +0.084
+     - 0
+     - 0 (sign-off DRC)
+     - 3,025,464 (56% utilization, 62,137 cells without fillers)
 
 Records: ``lanes-survey.rst`` (the choice of ``LANES``), ``rowbuf-schedule.rst``
-(the row-buffer port model), ``first-placement.rst``.
+(the row-buffer port model), ``first-placement.rst``, ``clock-tree.rst`` (the
+SRAMs' early branch), ``first-route.rst`` (the first routed layouts and full
+sign-offs), ``signoff.rst`` (the passing full sign-off).
 
-The 13-lane placement misses the period by 1.37 ns on a few paths (TNS
--1.53 ns), against the aim of staying within about 5% of 9.708 ns. The
-synthesis estimate put the worst paths in the warp's fetch schedule
-(``u_warp.u_schedule``), and placement repair at 16 lanes had met them; the
-paths of this run have not been read yet.
+The 13-lane placement of commit 2ce71ca missed the period by 1.37 ns. Its
+paths were not read before the next change, which repairs setup once more
+after legalization, since legalizing moves cells away from the crowded pin
+edges. The placement of commit 803e5a6 then met the period with 1.23 ns to
+spare on the slow corner, with clock gates, scan flops, 5% derates and the
+uncertainty in, so the placed-timing aim of about 5% of the period is met.
+WNS and hold of routed runs are the sign-off's (slow corner for setup, fast
+for hold, extracted); placement rows are the flow's own estimate.

@@ -5,46 +5,73 @@ trace-extraction chip. It registers each raw 256x256 frame against a stored
 128x128 template in 49 patches (13 correlator lanes), smooths and interpolates
 the patch shifts into a field and resamples the frame through it, at one
 4-pixel beat a cycle. It is one flat block, `moco`, in IHP SG13G2 at 103 MHz
-with eight SRAMs. The specification is `doc/plan.rst`, the ports and packets
-are in `doc/interface.rst`, the review table in `doc/design_review.rst` and the
-test plan in `doc/verification.rst`.
+with eight SRAMs, on a die of 2,870 x 1,910 um (5.48 mm2). The specification
+is `doc/plan.rst`, the ports and packets are in `doc/interface.rst`, the review
+table in `doc/design_review.rst` and the test plan in `doc/verification.rst`.
 
-![placement](runs/moco_placed.png)
+![routed layout](runs/moco_routed.png)
 
-**Not signed off.** The block is placed, not yet routed. Figures below come
-from commit 2ce71ca (13 lanes) unless a row names another run.
+**Not signed off yet.** The frozen design passes: the first full
+`make signoff` on its routed GDS gave SIGNOFF PASS and every project script
+passed (commit ff1abe6, `runs/signoff.rst`). The block is signed off only
+once the ECO for the late kit update signs off too, and that is not done.
+Figures below come from the ff1abe6 run unless a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| band registration, worst band | 128,000 cycles | 93,272 | bench `workload` (sign-off bench check) |
-| input row stalls at 100 frames/s | 0 | 0 | bench `workload` |
-| output row stalls | 0 | 0 | bench `workload`, `slopes` |
+| clk setup WNS, slow corner, extracted | >= 0 at 9.708 ns | +0.849 ns (func), +1.286 ns (shift) | sign-off slack |
+| hold WNS, fast corner | >= 0 | +0.084 ns | sign-off slack |
+| band registration, worst band | 128,000 cycles | 93,272 | bench `workload` |
+| input / output row stalls | 0 / 0 | 0 / 0 | bench `workload`, `template_timing` |
+| testbench run time, all runs | under 40 s | 18 s of CPU for 7 runs | sign-off bench |
 | RTL lines / branches covered | 90% / 90% | 99.4% / 97.8% | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | 80% / 70% | sign-off mutants (pending) |
-| placed setup WNS, slow corner | within about 5% of 9.708 ns | -1.37 ns | `runs/README.rst`, 13-lane placement |
-| starting utilization | 54% | 56.1% (global placement), 55% (detailed) | CI floorplan check |
-| placed cells | about 31,000 (plan) | 58,377 | 13-lane placement; see `runs/lanes-survey.rst` |
-| netlist equal to RTL | proof | equivalent (scan_en held 0) | CI eqcheck on global placement |
-| early sign-off (constraints, exceptions) | pass | partial, all judged items pass | CI |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 15 | sign-off mutants |
+| placed setup WNS, slow corner | within about 5% of the period | +1.23 ns | `runs/README.rst`, placement at 803e5a6 |
+| starting utilization | 54% | 55.0% placed, 56% routed | floorplan check |
+| die | about 1.5:1, fixed at RTL freeze | 2,870 x 1,910 um | sign-off goals |
+| keep-out, south-east | 150 um square | clear of cells, blockages on every layer | floorplan check |
+| pin edges | pix_ and clocks west, out_ east, rec_ north, scan south | all 130 pins on their edges | floorplan check |
+| SRAM clock lead on the registers | about 0.9 ns, slow corner | 1.02 to 1.04 ns | clock check |
+| clk insertion delay, skew | (measured) | 3.27 to 3.54 ns, 0.28 ns | clock check |
+| static IR drop, each rail | 3% | pass | sign-off ir |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| scan chains | 8, chains 0-6 balanced within 5% | 1,510 to 1,511 flops on clk, 68 on rec_clk; shift passes | scan shift simulation |
+| control outputs after reset | never unknown | known on RTL and netlist | four-state simulation |
+| placed cells | about 31,000 (plan) | 62,137 routed (49,655 synthesized) | see `runs/lanes-survey.rst` |
 
-Closed: specification and review table, bit-exact reference model with its
-cases, full RTL at 13 lanes, self-checking testbench (11 runs pass), coverage,
-constraints of both modes, floorplan, grid, scan flop swap, placement, and CI.
+## Closed and open
 
-Open: the mutant score (`signoff/pending`), the testbench's run time (about
-70 s against the sign-off's 40 s budget), placed setup timing at 13 lanes, the
-planned size (the design places at about 58,000 cells), and everything after
-placement: scan stitching, clock trees, routing, GDS, the full sign-off and RTL
-freeze.
+Closed: specification, review table, bit-exact reference model with its
+cases, full RTL at 13 lanes, self-checking testbench (7 runs), coverage and
+mutants in CI, constraints of both modes, floorplan, grid, scan stitching,
+clock trees with the SRAMs' early branch, routing, GDS, hand-off views (LEF,
+Liberty at three corners, netlist, SPEF, SDC, pin orders for both
+neighbours), and the first full sign-off.
+
+**RTL freeze** is declared at commit dfec19a, the last change to `rtl/`. From
+here on an RTL change needs a reason from a report, a review row or a failing
+test. The outline, 2,870 x 1,910 um, is fixed with it and derived in the
+specification's floorplan section.
+
+Open: the late kit update and the ECO on the frozen database. The block
+comes out at about twice the planned cell count at the smallest lane count
+allowed (12 to 24); the outline follows the measured area. The pending list
+(`signoff/pending`) is empty.
 
 ## Use
 
 - `make ci` (what `.ci/run` calls) runs the model's tests, the case check, the
-  sign-off command's `lock,design,bench,coverage,mutants`, and the flow to
-  global placement with the floorplan check, the early sign-off and the
-  equivalence proof.
-- `make place` runs synthesis, floorplan, grid, scan swap and placement into
-  `build/moco/`; every stage is redone only when its inputs' content changes.
+  sign-off command's `lock,design,bench,coverage,mutants`, and the flow to the
+  stitched global placement with the floorplan and chain check, the early
+  sign-off, the equivalence proof, the scan shift and reset simulations, and
+  the checks' failing cases.
+- `make gds` runs synthesis, floorplan, grid, scan swap, placement, chain
+  stitching, clock trees, routing and stream-out into `build/moco/`; `make
+  views` adds LEF, Liberty, SPEF, netlist and SDC, and `make pin-orders` the
+  pin orders. Every stage is redone only when its inputs' content changes.
+- `make signoff` builds all of that and runs the sign-off command in full,
+  then the scan shift simulation, the four-state reset simulation, the
+  floorplan check and the clock check on the final layout.
 - The sign-off command `signoff` (configuration `signoff/moco.toml`, locked
   limits `signoff/moco.limits.toml`) is a tool the project needs.
 - The synthesis, place-and-route, simulation and equivalence tools, their
