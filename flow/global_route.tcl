@@ -37,6 +37,7 @@ global_connect
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/5_1_global_route.odb
+write_def $::env(RESULTS_DIR)/5_1_global_route.def
 write_guides $::env(RESULTS_DIR)/5_1_global_route.guide
 
 # reports
