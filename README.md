@@ -7,7 +7,8 @@ the patch shifts into a field and resamples the frame through it, at one
 4-pixel beat a cycle. It is one flat block, `moco`, in IHP SG13G2 at 103 MHz
 with eight SRAMs, on a die of 2,870 x 1,910 um (5.48 mm2). The specification
 is `doc/plan.rst`, the ports and packets are in `doc/interface.rst`, the review
-table in `doc/design_review.rst` and the test plan in `doc/verification.rst`.
+table in `doc/design_review.rst`, the test plan in `doc/verification.rst`
+and the notes for chip integration in `doc/integration.rst`.
 
 ![routed layout](runs/moco_routed.png)
 
