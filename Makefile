@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include scripts/scan.mk
+include eco/eco.mk
 
 # design
 DESIGN_TOP := moco
@@ -156,7 +157,8 @@ pin-orders: final
 	done
 
 # The whole sign-off on the final layout, then the project's own checks of
-# what the sign-off command does not judge. Every check runs; any failure fails.
+# what the sign-off command does not judge, then the same for the ECO of the
+# kit update on that layout. Every check runs; any failure fails.
 FINAL = $(RESULTS_DIR)/6_final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -167,6 +169,7 @@ signoff: gds views pin-orders
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(FINAL).def || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 # The early sign-off reads the constraints against the placed layout.
@@ -206,6 +209,7 @@ ci-flow: scan
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(CI_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim-fails || status=1; \
 	$(MAKE) --no-print-directory check-clock-fails || status=1; \
+	$(MAKE) --no-print-directory kit-update-fails || status=1; \
 	exit $$status
 
 # clock trees against the plan, on the final stage's figures

@@ -1,0 +1,82 @@
+# Kit update and the ECO on the frozen layout
+
+# kit update
+KIT_UPDATE_DIR := build/kit_update
+CAPACITANCE_FACTOR := 1.1
+CAPACITANCE_LAYERS := Metal2 Metal3 Metal4 Metal5
+BANNED_CELLS := sg13g2_buf_16 sg13g2_inv_16 sg13g2_mux4_1 sg13g2_sdfbbp_1
+KIT_UPDATE_ARGS = --platform $(PLATFORM_DIR) --factor $(CAPACITANCE_FACTOR) \
+  --layers $(CAPACITANCE_LAYERS) --ban $(BANNED_CELLS)
+
+UPDATED_TECH_LEF := $(KIT_UPDATE_DIR)/lef/sg13g2_tech.lef
+UPDATED_SC_LEF := $(KIT_UPDATE_DIR)/lef/sg13g2_stdcell.lef
+UPDATED_RULES := $(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules
+UPDATED_SLOW_LIB := $(KIT_UPDATE_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+UPDATED_TYP_LIB := $(KIT_UPDATE_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+UPDATED_FAST_LIB := $(KIT_UPDATE_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+UPDATED_KIT_FILES = $(UPDATED_TECH_LEF) $(UPDATED_SC_LEF) $(UPDATED_RULES) $(KIT_UPDATE_DIR)/setRC.tcl \
+  $(UPDATED_SLOW_LIB) $(UPDATED_TYP_LIB) $(UPDATED_FAST_LIB)
+INSTALLED_KIT_FILES = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl \
+  $(SLOW_LIB) $(TYP_LIB) $(FAST_LIB)
+
+# ECO results, beside the frozen ones
+ECO_DIR = $(RESULTS_DIR)/eco
+MOVED_PCT_LIMIT := 5
+ECO_SIGNOFF_CONFIG := signoff/moco_eco.toml
+
+.PHONY: kit-update kit-update-fails eco eco-gds eco-check-clock eco-signoff
+
+kit-update:
+	$(call unless_unchanged,$(KIT_UPDATE_DIR)/kit_update.stamp,scripts/kit_update.py $(INSTALLED_KIT_FILES),\
+	  $(KIT_UPDATE_ARGS),$(UPDATED_KIT_FILES),\
+	  rm -rf $(KIT_UPDATE_DIR)/lef $(KIT_UPDATE_DIR)/lib && \
+	  python3 scripts/kit_update.py $(KIT_UPDATE_ARGS) --out $(KIT_UPDATE_DIR))
+
+# The script must refuse a technology LEF that lacks one of the layers.
+kit-update-fails:
+	@mkdir -p $(KIT_UPDATE_DIR)
+	@if python3 scripts/kit_update.py $(KIT_UPDATE_ARGS) --tech-lef tests/cases/kit_update/tech_no_metal4.lef \
+	    --out $(KIT_UPDATE_DIR)/bad > $(KIT_UPDATE_DIR)/bad.txt 2>&1; then \
+	  echo "kit_update.py passed a technology LEF without Metal4"; exit 1; \
+	fi
+	@grep -q "technology LEF has no layer Metal4" $(KIT_UPDATE_DIR)/bad.txt \
+	  || { echo "kit_update.py failed for another reason:"; cat $(KIT_UPDATE_DIR)/bad.txt; exit 1; }
+	@test ! -e $(KIT_UPDATE_DIR)/bad || { echo "kit_update.py wrote files for the bad LEF"; exit 1; }
+	@echo "kit_update.py refused the technology LEF without Metal4"
+
+# The ECO reads the updated Liberty and wire estimates through the variables
+# that flow/setup.tcl reads.
+eco: kit-update final
+	$(call unless_unchanged,$(ECO_DIR)/eco.stamp,$(RESULTS_DIR)/6_final.odb flow/eco.tcl $(FLOW_FILES) $(UPDATED_KIT_FILES),\
+	  $(SETTINGS) $(BANNED_CELLS) $(MOVED_PCT_LIMIT),$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v,\
+	  mkdir -p $(ECO_DIR) && \
+	  PLATFORM_DIR=$(KIT_UPDATE_DIR) SLOW_LIB=$(UPDATED_SLOW_LIB) FAST_LIB=$(UPDATED_FAST_LIB) \
+	  RCX_RULES=$(UPDATED_RULES) BANNED_CELLS="$(BANNED_CELLS)" ECO_DIR=$(ECO_DIR) MOVED_PCT_LIMIT=$(MOVED_PCT_LIMIT) \
+	  $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/eco.log; exit 1; })
+	@grep -h "^eco: " $(ECO_DIR)/eco.log
+
+eco-gds: eco
+	$(call unless_unchanged,$(ECO_DIR)/6_final_gds.stamp,$(ECO_DIR)/6_final.def scripts/def_to_gds.py $(CELL_GDS) $(UPDATED_KIT_FILES),\
+	  ,$(ECO_DIR)/6_final.gds,\
+	  python3 scripts/def_to_gds.py --def $(ECO_DIR)/6_final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --lef $(UPDATED_TECH_LEF) $(UPDATED_SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN_TOP) \
+	    -o $(ECO_DIR)/6_final.gds > $(ECO_DIR)/6_final_gds.log 2>&1 \
+	  || { grep -v "No mapping" $(ECO_DIR)/6_final_gds.log | tail -n 20; exit 1; })
+
+# The ECO's sign-off, then the project's own checks of its layout, as for the
+# frozen one. Every check runs; any failure fails.
+ECO_SIGNOFF_ARGS ?=
+eco-signoff: eco-gds
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -D kit=$(KIT_UPDATE_DIR) $(ECO_SIGNOFF_ARGS) \
+	  --out build/signoff/moco_eco || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim || status=1; \
+	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim || status=1; \
+	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(ECO_DIR)/6_final.def || status=1; \
+	python3 scripts/check_clock.py --figures $(ECO_DIR)/6_clock.txt --settings flow/settings.tcl || status=1; \
+	exit $$status
+
+# clock trees of the ECO against the plan
+eco-check-clock: eco
+	python3 scripts/check_clock.py --figures $(ECO_DIR)/6_clock.txt --settings flow/settings.tcl
