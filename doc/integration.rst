@@ -42,6 +42,11 @@ checks that they equal the ones just built.
      - ``views/moco_west_pins.txt``, ``views/moco_east_pins.txt``
      - south to north, with layer and place
 
+After the late kit update the block is delivered as its ECO layout.
+``make eco-gds eco-views`` writes the same views of it into
+``build/moco/eco/``, timed on the updated kit, with the same constraints and
+pins as the frozen layout.
+
 Clocks and resets
 -----------------
 

@@ -24,7 +24,7 @@ ECO_DIR = $(RESULTS_DIR)/eco
 MOVED_PCT_LIMIT := 5
 ECO_SIGNOFF_CONFIG := signoff/moco_eco.toml
 
-.PHONY: kit-update kit-update-fails eco eco-gds eco-check-clock eco-signoff
+.PHONY: kit-update kit-update-fails eco eco-gds eco-views eco-check-clock eco-signoff
 
 kit-update:
 	$(call unless_unchanged,$(KIT_UPDATE_DIR)/kit_update.stamp,scripts/kit_update.py $(INSTALLED_KIT_FILES),\
@@ -67,7 +67,7 @@ eco-gds: eco
 # The ECO's sign-off, then the project's own checks of its layout, as for the
 # frozen one. Every check runs; any failure fails.
 ECO_SIGNOFF_ARGS ?=
-eco-signoff: eco-gds
+eco-signoff: eco-gds eco-views
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -D kit=$(KIT_UPDATE_DIR) $(ECO_SIGNOFF_ARGS) \
 	  --out build/signoff/moco_eco || status=1; \
@@ -80,3 +80,14 @@ eco-signoff: eco-gds
 # clock trees of the ECO against the plan
 eco-check-clock: eco
 	python3 scripts/check_clock.py --figures $(ECO_DIR)/6_clock.txt --settings flow/settings.tcl
+
+# hand-off views of the ECO layout, on the updated kit
+eco-views: eco
+	$(call unless_unchanged,$(ECO_DIR)/views.stamp,$(ECO_DIR)/6_final.odb flow/views.tcl $(FLOW_FILES) $(UPDATED_KIT_FILES) $(TYP_MACRO_LIBS),\
+	  $(SETTINGS),$(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/moco_$(corner).lib) $(ECO_DIR)/views/moco.lef,\
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner RESULTS_DIR=$(ECO_DIR) PLATFORM_DIR=$(KIT_UPDATE_DIR) \
+	    SLOW_LIB=$(UPDATED_SLOW_LIB) TYP_LIB=$(UPDATED_TYP_LIB) FAST_LIB=$(UPDATED_FAST_LIB) \
+	    $(PNR) flow/views.tcl > $(ECO_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/views_$$corner.log; exit 1; }; \
+	  done)

@@ -76,11 +76,21 @@ Runs
      - 0
      - 0 (sign-off DRC)
      - 3,025,464 (56% utilization, 62,137 cells without fillers)
+   * - ECO after the kit update, full sign-off of the ECO, SIGNOFF PASS (eco.rst)
+     - af2e78c
+     - full sign-off (make eco-signoff)
+     - +0.405 (func)
+     - 0
+     - +0.095
+     - 0
+     - 0 (sign-off DRC)
+     - 3,025,464 plus 180 hold buffers (no cell moved)
 
 Records: ``lanes-survey.rst`` (the choice of ``LANES``), ``rowbuf-schedule.rst``
 (the row-buffer port model), ``first-placement.rst``, ``clock-tree.rst`` (the
 SRAMs' early branch), ``first-route.rst`` (the first routed layouts and full
-sign-offs), ``signoff.rst`` (the passing full sign-off).
+sign-offs), ``signoff.rst`` (the passing full sign-off), ``eco.rst`` (the kit update and
+the ECO on the frozen layout).
 
 The 13-lane placement of commit 2ce71ca missed the period by 1.37 ns. Its
 paths were not read before the next change, which repairs setup once more

@@ -16,3 +16,21 @@ moco,setup_slack_ns,0.84892
 moco,synth_cells,49655
 moco,timed_endpoints,45122
 moco,wire_length_um,3.5254e+06
+moco_eco,bench_band_cycles,93272
+moco_eco,bench_in_row_stalls,0
+moco_eco,bench_out_row_stalls,0
+moco_eco,bench_template_holdoff_cycles,89246
+moco_eco,cell_area_um2,1.14159e+06
+moco_eco,core_area_um2,5.40591e+06
+moco_eco,die_area_um2,5.4817e+06
+moco_eco,excepted_endpoints,2228
+moco_eco,exceptions,20
+moco_eco,hold_slack_ns,0.095065
+moco_eco,legal_cells_moved_pct,0
+moco_eco,max_delays_ns,9.7
+moco_eco,period_ns,9.708
+moco_eco,power_mw,40.2032
+moco_eco,setup_slack_ns,0.405151
+moco_eco,synth_cells,49655
+moco_eco,timed_endpoints,45122
+moco_eco,wire_length_um,3.52661e+06

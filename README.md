@@ -12,11 +12,13 @@ and the notes for chip integration in `doc/integration.rst`.
 
 ![routed layout](runs/moco_routed.png)
 
-**Not signed off yet.** The frozen design passes: the first full
-`make signoff` on its routed GDS gave SIGNOFF PASS and every project script
-passed (commit ff1abe6, `runs/signoff.rst`). The block is signed off only
-once the ECO for the late kit update signs off too, and that is not done.
-Figures below come from the ff1abe6 run unless a row names another.
+**Sign-off status.** The frozen design and the ECO for the late kit update
+each gave SIGNOFF PASS, with every project script passing: the frozen layout
+in `make signoff` at commit ff1abe6 (`runs/signoff.rst`) and the ECO in
+`make eco-signoff` at commit af2e78c (`runs/eco.rst`). The two ran
+separately, so one `make signoff` that runs both at one commit is still to
+do before the block counts as signed off. Figures below come from the
+frozen run unless a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,6 +40,9 @@ Figures below come from the ff1abe6 run unless a row names another.
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
 | scan chains | 8, chains 0-6 balanced within 5% | 1,510 to 1,511 flops on clk, 68 on rec_clk; shift passes | scan shift simulation |
 | control outputs after reset | never unknown | known on RTL and netlist | four-state simulation |
+| ECO: banned instances left | 0 | 0 (72 resized in place) | `make eco`, `runs/eco.rst` |
+| ECO: legal cells kept in place | at least 95% | 100% (0 of 62,065 moved) | ECO sign-off goals |
+| ECO: setup / hold WNS at +10% capacitance | >= 0 | +0.405 ns / +0.095 ns | ECO sign-off slack |
 | placed cells | about 31,000 (plan) | 62,137 routed (49,655 synthesized) | see `runs/lanes-survey.rst` |
 
 ## Closed and open
@@ -54,10 +59,15 @@ here on an RTL change needs a reason from a report, a review row or a failing
 test. The outline, 2,870 x 1,910 um, is fixed with it and derived in the
 specification's floorplan section.
 
-Open: the late kit update and the ECO on the frozen database. The block
-comes out at about twice the planned cell count at the smallest lane count
-allowed (12 to 24); the outline follows the measured area. The pending list
-(`signoff/pending`) is empty.
+Closed as well: the kit update by script and the ECO on the frozen
+database, with its own sign-off configuration (`signoff/moco_eco.toml`), a
+`[frozen]` table and a goal on the cells moved.
+
+Open: one `make signoff` run covering the frozen design and the ECO at one
+commit. The block comes out at about twice the planned cell count at the
+smallest lane count allowed (12 to 24); the outline follows the measured
+area. The mutant bar over all modules is met exactly (26 of 30), so a lost
+catch would fail it. The pending list (`signoff/pending`) is empty.
 
 ## Use
 
@@ -72,7 +82,9 @@ allowed (12 to 24); the outline follows the measured area. The pending list
   pin orders. Every stage is redone only when its inputs' content changes.
 - `make signoff` builds all of that and runs the sign-off command in full,
   then the scan shift simulation, the four-state reset simulation, the
-  floorplan check and the clock check on the final layout.
+  floorplan check and the clock check on the final layout, and then the same
+  for the ECO (`make eco-signoff`: kit update, ECO, its GDS and views, and
+  the sign-off of `signoff/moco_eco.toml`).
 - The sign-off command `signoff` (configuration `signoff/moco.toml`, locked
   limits `signoff/moco.limits.toml`) is a tool the project needs.
 - The synthesis, place-and-route, simulation and equivalence tools, their
