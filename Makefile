@@ -66,7 +66,7 @@ define unless_unchanged
 	fi
 endef
 
-.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff pin-orders early eqcheck check-floorplan \
+.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff pin-orders frozen-manifest early eqcheck check-floorplan \
         check-floorplan-fails ci-flow check-layout early-only eqcheck-only \
         power-sources place-report image clean
 
@@ -156,13 +156,24 @@ pin-orders: final
 	    --source "the final DEF of make final" -o $(RESULTS_DIR)/views/moco_$${edge}_pins.txt; \
 	done
 
+# Fingerprints of the frozen database. The committed copy in views/ must equal
+# the one written from each rebuild (a [[rebuilt]] entry of the sign-off
+# configuration), which shows that the frozen design rebuilds unchanged. The
+# GDS is left out, since its stream carries the time of writing; it is made
+# from the DEF and the kit's layouts alone.
+FROZEN_FILES := synth/synth.v 6_final.def 6_final.v
+frozen-manifest: final
+	mkdir -p $(RESULTS_DIR)/views
+	{ echo "# SHA-256 of the frozen database, written by make frozen-manifest"; \
+	  cd $(RESULTS_DIR) && sha256sum $(FROZEN_FILES); } > $(RESULTS_DIR)/views/moco_frozen_sha256.txt
+
 # The whole sign-off on the final layout, then the project's own checks of
 # what the sign-off command does not judge, then the same for the ECO of the
 # kit update on that layout. Every check runs; any failure fails.
 FINAL = $(RESULTS_DIR)/6_final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: gds views pin-orders
+signoff: gds views pin-orders frozen-manifest
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) --out build/signoff/moco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL).v || status=1; \

@@ -11,8 +11,14 @@ Views
 -----
 
 ``make gds views pin-orders`` builds every view into ``build/moco/``. Only
-the pin orders are kept in the repository, in ``views/``, and the sign-off
-checks that they equal the ones just built.
+the pin orders and the fingerprints of the databases are kept in the
+repository, in ``views/``, and the sign-off checks that they equal the ones
+just built. The fingerprints (``views/moco_frozen_sha256.txt`` from ``make
+frozen-manifest``, ``views/moco_eco_sha256.txt`` from ``make eco-manifest``)
+are the SHA-256 sums of the synthesized netlist, the final DEF and the final
+netlist, so a rebuild from a clean checkout that changes any of them fails
+the sign-off. The GDS has no fingerprint, since its stream holds the time it
+was written; it is made from the final DEF and the kit's layouts alone.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -24,7 +24,7 @@ ECO_DIR = $(RESULTS_DIR)/eco
 MOVED_PCT_LIMIT := 5
 ECO_SIGNOFF_CONFIG := signoff/moco_eco.toml
 
-.PHONY: kit-update kit-update-fails eco eco-gds eco-views eco-check-clock eco-signoff
+.PHONY: kit-update kit-update-fails eco eco-gds eco-views eco-manifest eco-check-clock eco-signoff
 
 kit-update:
 	$(call unless_unchanged,$(KIT_UPDATE_DIR)/kit_update.stamp,scripts/kit_update.py $(INSTALLED_KIT_FILES),\
@@ -67,7 +67,7 @@ eco-gds: eco
 # The ECO's sign-off, then the project's own checks of its layout, as for the
 # frozen one. Every check runs; any failure fails.
 ECO_SIGNOFF_ARGS ?=
-eco-signoff: eco-gds eco-views
+eco-signoff: eco-gds eco-views eco-manifest
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -D kit=$(KIT_UPDATE_DIR) $(ECO_SIGNOFF_ARGS) \
 	  --out build/signoff/moco_eco || status=1; \
@@ -91,3 +91,11 @@ eco-views: eco
 	    $(PNR) flow/views.tcl > $(ECO_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(ECO_DIR)/views_$$corner.log; exit 1; }; \
 	  done)
+
+# Fingerprints of the ECO database; the committed copy in views/ must equal
+# the one of each rebuild, as for the frozen database.
+ECO_FILES := 6_final.def 6_final.v
+eco-manifest: eco
+	mkdir -p $(ECO_DIR)/views
+	{ echo "# SHA-256 of the ECO database, written by make eco-manifest"; \
+	  cd $(ECO_DIR) && sha256sum $(ECO_FILES); } > $(ECO_DIR)/views/moco_eco_sha256.txt

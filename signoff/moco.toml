@@ -16,6 +16,11 @@ gds = "$results/6_final.gds"
 committed = "views/moco_*_pins.txt"
 built = "$results/views/moco_*_pins.txt"
 
+# fingerprints of the frozen database: each rebuild must give the same
+[[rebuilt]]
+committed = "views/moco_frozen_sha256.txt"
+built = "$results/views/moco_frozen_sha256.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/moco_func.sdc"]

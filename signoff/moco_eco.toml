@@ -35,6 +35,11 @@ name = "fast_1p32V_m40C"
 lib = "$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx = "$kit/IHP_rcx_patterns.rules"
 
+# fingerprints of the ECO database: each rebuild must give the same
+[[rebuilt]]
+committed = "views/moco_eco_sha256.txt"
+built = "$results/eco/views/moco_eco_sha256.txt"
+
 [frozen]
 start = "$results/6_final.def"
 keep = ["pins", "pin_order", "outline", "logic"]

@@ -79,7 +79,9 @@ catch would fail it. The pending list (`signoff/pending`) is empty.
 - `make gds` runs synthesis, floorplan, grid, scan swap, placement, chain
   stitching, clock trees, routing and stream-out into `build/moco/`; `make
   views` adds LEF, Liberty, SPEF, netlist and SDC, and `make pin-orders` the
-  pin orders. Every stage is redone only when its inputs' content changes.
+  pin orders, and `make frozen-manifest` the fingerprints of the frozen
+  database, which the sign-off compares with the committed ones in `views/`.
+  Every stage is redone only when its inputs' content changes.
 - `make signoff` builds all of that and runs the sign-off command in full,
   then the scan shift simulation, the four-state reset simulation, the
   floorplan check and the clock check on the final layout, and then the same
