@@ -66,7 +66,7 @@ define unless_unchanged
 	fi
 endef
 
-.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff pin-orders frozen-manifest early eqcheck check-floorplan \
+.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff pin-orders frozen-manifest antenna-strict antenna-strict-fails early eqcheck check-floorplan \
         check-floorplan-fails ci-flow check-layout early-only eqcheck-only \
         power-sources place-report image clean
 
@@ -167,6 +167,23 @@ frozen-manifest: final
 	{ echo "# SHA-256 of the frozen database, written by make frozen-manifest"; \
 	  cd $(RESULTS_DIR) && sha256sum $(FROZEN_FILES); } > $(RESULTS_DIR)/views/moco_frozen_sha256.txt
 
+# Antennas of the GDS under a stricter copy of the kit's deck (see the
+# script), about 45 minutes on one core; the failing case is a small layout
+# written by tests/cases/antenna_bad.py.
+antenna-strict: gds
+	scripts/antenna_strict.sh $(RESULTS_DIR)/6_final.gds $(DESIGN_TOP) $(RESULTS_DIR)/antenna_strict
+
+antenna-strict-fails:
+	@mkdir -p $(RESULTS_DIR)/antenna_bad
+	@python3 tests/cases/antenna_bad.py --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds -o $(RESULTS_DIR)/antenna_bad/antenna_bad.gds
+	@if scripts/antenna_strict.sh $(RESULTS_DIR)/antenna_bad/antenna_bad.gds antenna_bad $(RESULTS_DIR)/antenna_bad \
+	    > $(RESULTS_DIR)/antenna_bad/result.txt 2>&1; then \
+	  echo "antenna_strict.sh passed the plate on an inverter's input"; cat $(RESULTS_DIR)/antenna_bad/result.txt; exit 1; \
+	fi
+	@grep -q "^antenna_report: Ant.b_Metal1 [1-9]" $(RESULTS_DIR)/antenna_bad/result.txt \
+	  || { echo "antenna_strict.sh failed for another reason:"; cat $(RESULTS_DIR)/antenna_bad/result.txt; exit 1; }
+	@echo "antenna_strict.sh found the Metal1 plate on the inverter's input"
+
 # The whole sign-off on the final layout, then the project's own checks of
 # what the sign-off command does not judge, then the same for the ECO of the
 # kit update on that layout. Every check runs; any failure fails.
@@ -175,11 +192,13 @@ FINAL = $(RESULTS_DIR)/6_final
 SIGNOFF_ARGS ?=
 signoff: gds views pin-orders frozen-manifest
 	@status=0; \
+	$(MAKE) --no-print-directory antenna-strict > $(RESULTS_DIR)/antenna_strict.txt 2>&1 & antenna=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) --out build/signoff/moco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(FINAL).def || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
+	wait $$antenna || status=1; cat $(RESULTS_DIR)/antenna_strict.txt; \
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
@@ -221,6 +240,7 @@ ci-flow: scan
 	$(MAKE) --no-print-directory reset-x-sim-fails || status=1; \
 	$(MAKE) --no-print-directory check-clock-fails || status=1; \
 	$(MAKE) --no-print-directory kit-update-fails || status=1; \
+	$(MAKE) --no-print-directory antenna-strict-fails || status=1; \
 	exit $$status
 
 # clock trees against the plan, on the final stage's figures

@@ -24,7 +24,7 @@ ECO_DIR = $(RESULTS_DIR)/eco
 MOVED_PCT_LIMIT := 5
 ECO_SIGNOFF_CONFIG := signoff/moco_eco.toml
 
-.PHONY: kit-update kit-update-fails eco eco-gds eco-views eco-manifest eco-check-clock eco-signoff
+.PHONY: kit-update kit-update-fails eco eco-gds eco-views eco-manifest eco-antenna-strict eco-check-clock eco-signoff
 
 kit-update:
 	$(call unless_unchanged,$(KIT_UPDATE_DIR)/kit_update.stamp,scripts/kit_update.py $(INSTALLED_KIT_FILES),\
@@ -69,13 +69,19 @@ eco-gds: eco
 ECO_SIGNOFF_ARGS ?=
 eco-signoff: eco-gds eco-views eco-manifest
 	@status=0; \
+	$(MAKE) --no-print-directory eco-antenna-strict > $(ECO_DIR)/antenna_strict.txt 2>&1 & antenna=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -D kit=$(KIT_UPDATE_DIR) $(ECO_SIGNOFF_ARGS) \
 	  --out build/signoff/moco_eco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim || status=1; \
 	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(ECO_DIR)/6_final.def || status=1; \
 	python3 scripts/check_clock.py --figures $(ECO_DIR)/6_clock.txt --settings flow/settings.tcl || status=1; \
+	wait $$antenna || status=1; cat $(ECO_DIR)/antenna_strict.txt; \
 	exit $$status
+
+# antennas of the ECO's GDS under the stricter deck, as for the frozen one
+eco-antenna-strict: eco-gds
+	scripts/antenna_strict.sh $(ECO_DIR)/6_final.gds $(DESIGN_TOP) $(ECO_DIR)/antenna_strict
 
 # clock trees of the ECO against the plan
 eco-check-clock: eco

@@ -86,7 +86,10 @@ catch would fail it. The pending list (`signoff/pending`) is empty.
   then the scan shift simulation, the four-state reset simulation, the
   floorplan check and the clock check on the final layout, and then the same
   for the ECO (`make eco-signoff`: kit update, ECO, its GDS and views, and
-  the sign-off of `signoff/moco_eco.toml`).
+  the sign-off of `signoff/moco_eco.toml`). Beside each sign-off it runs a
+  stricter copy of the kit's antenna deck on the GDS (`make antenna-strict`,
+  `make eco-antenna-strict`, about 45 minutes each on one core), which the
+  sign-off command does not run.
 - The sign-off command `signoff` (configuration `signoff/moco.toml`, locked
   limits `signoff/moco.limits.toml`) is a tool the project needs.
 - The synthesis, place-and-route, simulation and equivalence tools, their
