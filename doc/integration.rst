@@ -97,3 +97,15 @@ Keep-out
 A 150 um square at the south-east corner of the block holds no cells, no
 wires and no supply straps, and carries placement and routing blockages on
 every layer, for the chip's process monitor.
+
+Fill and antennas
+-----------------
+
+The block carries filler cells in every free site but no metal or active
+fill, and its metal density was not checked here: the sign-off command does
+not judge density, so the chip's fill and density check cover the block's
+area. The abstract LEF gives each signal pin its antenna gate, diffusion and
+metal areas from the final layout, so the chip's router can judge the wires
+that it adds to the block's pins. Inside the block the GDS passes the kit's
+antenna rules under a stricter copy of the deck, which takes only diffusion
+that the layers up to each one join as protection (``make antenna-strict``).

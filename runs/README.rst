@@ -86,10 +86,20 @@ Runs
      - 0 (sign-off DRC)
      - 3,025,464 plus 180 hold buffers (no cell moved)
 
+   * - one make signoff over the frozen layout and the ECO, SIGNOFF PASS for both (signoff.rst)
+     - f29e048
+     - full sign-off of both layouts
+     - +0.849 (frozen), +0.405 (ECO)
+     - 0
+     - +0.084 (frozen), +0.095 (ECO)
+     - 0
+     - 0 (sign-off DRC, both)
+     - 3,025,464 (frozen), plus 180 hold buffers (ECO)
+
 Records: ``lanes-survey.rst`` (the choice of ``LANES``), ``rowbuf-schedule.rst``
 (the row-buffer port model), ``first-placement.rst``, ``clock-tree.rst`` (the
 SRAMs' early branch), ``first-route.rst`` (the first routed layouts and full
-sign-offs), ``signoff.rst`` (the passing full sign-off), ``eco.rst`` (the kit update and
+sign-offs), ``signoff.rst`` (the passing full sign-offs), ``eco.rst`` (the kit update and
 the ECO on the frozen layout).
 
 The 13-lane placement of commit 2ce71ca missed the period by 1.37 ns. Its

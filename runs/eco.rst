@@ -81,3 +81,8 @@ cell LEF. A banned instance left in the ECO layout is still caught twice:
 the ECO script stops on one, and the GDS is streamed with the updated cell
 LEF, which lacks them (seen to stop on the frozen DEF, "2 cells without a
 layout").
+
+The one ``make signoff`` at commit f29e048, which rebuilt both layouts from
+an empty build folder, gave the same ECO figures and SIGNOFF PASS for the
+ECO again (``signoff.rst``); the ECO's DEF and netlist came out the same in
+two builds, and their SHA-256 sums are now compared at each rebuild.

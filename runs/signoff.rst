@@ -1,5 +1,188 @@
-Full sign-off at commit ff1abe6
-===============================
+Full sign-offs
+==============
+
+Frozen layout and ECO in one run, commit f29e048
+------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit f29e048, started on an empty
+build folder, rebuilt the block from synthesis to the GDS and views of the
+frozen layout, ran the sign-off command in full on it (both modes, slow,
+typical and fast corners) and the project's scripts, and then did the same
+for the ECO: the kit update, the ECO on the frozen database, its GDS and
+views, the sign-off of ``signoff/moco_eco.toml`` with its ``[frozen]`` table
+and its goal on the cells moved, and the same scripts on the ECO layout.
+Both sign-offs gave SIGNOFF PASS and every script passed; make exited with 0
+after 3 hours 26 minutes. Each check took about twice its time at commit
+ff1abe6 (DRC 6,260 s against 2,738 s), on a slower machine and with a
+second build of the same commit and a KLayout antenna run beside it. The
+recorded figures equal those of commit ff1abe6, so ``runs/signoff.csv`` did
+not change.
+
+The frozen layout's summary, with the logs' folder and the mutant survivors
+left out (they are the nine listed in the test plan)::
+
+   signoff 1.6d: moco (block, ihp-sg13g2)
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  bench        11 of 11 items passed, 41 s
+           note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+   PASS  structure    6 of 6 items passed, 63 s
+   PASS  placement    3 of 3 items passed, 71 s
+   PASS  antenna      1 of 1 items passed, 139 s
+   PASS  parasitics   3 of 3 items passed, 260 s
+   PASS  electrical   19 of 19 items passed, 261 s
+   PASS  crossings    6 of 6 items passed, 269 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  slack        39 of 39 items passed, 278 s
+   PASS  corners      12 of 12 items passed, 285 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  coverage     3 of 3 items passed, 321 s
+           note: 13 points in constant functions, or in code that constants switch off, are not counted
+   PASS  equiv        6 of 6 items passed, 357 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  grid         7 of 7 items passed, 372 s
+   PASS  constrained  19 of 19 items passed, 530 s
+           note: timed by set_max_delay alone, with no port budget: rec_rst_n, rst_n
+   PASS  clocks       16 of 16 items passed, 531 s
+   PASS  exceptions   3 of 3 items passed, 531 s
+   PASS  sdc          23 of 23 items passed, 532 s
+           note: the design's flow.sdc names constraints/moco_shift.sdc, which the main [[mode]] does not list
+   PASS  macros       11 of 11 items passed, 660 s
+   PASS  rtl          7 of 7 items passed, 1280 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 486 of 34286 compare points rest on 20000 random cycles (u_correlator.gen_lane[0].lane.product[10], u_correlator.gen_lane[0].lane.product[11], u_correlator.gen_lane[0].lane.product[12] and 483 more)
+   PASS  gatesim      14 of 14 items passed, 1330 s
+   PASS  power        4 of 4 items passed, 1367 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  mutants      2 of 2 items passed, 1448 s
+   PASS  lvs          11 of 11 items passed, 2026 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   PASS  ir           2 of 2 items passed, 2361 s
+           note: static, with ideal supplies: VDD at the 322 points of power.sources; VSS at the 313 points of power.sources
+   PASS  routing      6 of 6 items passed, 4173 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 6260 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_band_cycles=93272 bench_in_row_stalls=0 bench_out_row_stalls=0 bench_template_holdoff_cycles=89246 synth_cells=49655 die_area_um2=5.4817e+06 core_area_um2=5.4059e+06 cell_area_um2=1.1416e+06 wire_length_um=3.5254e+06 power_mw=40.15 period_ns=9.708 setup_slack_ns=0.84892 hold_slack_ns=0.083939 timed_endpoints=45122 exceptions=20 excepted_endpoints=2228 max_delays_ns=9.7
+   SIGNOFF PASS moco: 30 passed; not applicable: frozen, levels, faults, record
+
+The ECO layout's summary, likewise::
+
+   signoff 1.6d: moco_eco (block, ihp-sg13g2)
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  bench        11 of 11 items passed, 54 s
+           note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+   PASS  structure    6 of 6 items passed, 105 s
+   PASS  antenna      1 of 1 items passed, 403 s
+   PASS  placement    3 of 3 items passed, 436 s
+   PASS  coverage     3 of 3 items passed, 455 s
+           note: 13 points in constant functions, or in code that constants switch off, are not counted
+   PASS  parasitics   3 of 3 items passed, 458 s
+   PASS  electrical   19 of 19 items passed, 461 s
+   PASS  crossings    6 of 6 items passed, 475 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  slack        39 of 39 items passed, 481 s
+   PASS  corners      17 of 17 items passed, 506 s
+           note: slow_1p08V_125C takes the project's own build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib, build/kit_update/IHP_rcx_patterns.rules as given
+           note: typ_1p20V_25C takes the project's own build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib, build/kit_update/IHP_rcx_patterns.rules as given
+           note: fast_1p32V_m40C takes the project's own build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib, build/kit_update/IHP_rcx_patterns.rules as given
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  equiv        6 of 6 items passed, 586 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  grid         7 of 7 items passed, 686 s
+   PASS  constrained  19 of 19 items passed, 782 s
+           note: timed by set_max_delay alone, with no port budget: rec_rst_n, rst_n
+   PASS  exceptions   3 of 3 items passed, 783 s
+   PASS  clocks       16 of 16 items passed, 784 s
+   PASS  sdc          23 of 23 items passed, 785 s
+           note: the design's flow.sdc names constraints/moco_shift.sdc, which the main [[mode]] does not list
+   PASS  frozen       4 of 4 items passed, 864 s
+   PASS  macros       11 of 11 items passed, 1439 s
+   PASS  power        4 of 4 items passed, 1564 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  gatesim      14 of 14 items passed, 1640 s
+   PASS  rtl          7 of 7 items passed, 1695 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 486 of 34286 compare points rest on 20000 random cycles (u_correlator.gen_lane[0].lane.product[10], u_correlator.gen_lane[0].lane.product[11], u_correlator.gen_lane[0].lane.product[12] and 483 more)
+   PASS  mutants      2 of 2 items passed, 1698 s
+   PASS  lvs          11 of 11 items passed, 2296 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   PASS  ir           2 of 2 items passed, 2619 s
+           note: static, with ideal supplies: VDD at the 322 points of power.sources; VSS at the 313 points of power.sources
+   PASS  routing      6 of 6 items passed, 4226 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 5766 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_band_cycles=93272 bench_in_row_stalls=0 bench_out_row_stalls=0 bench_template_holdoff_cycles=89246 synth_cells=49655 die_area_um2=5.4817e+06 core_area_um2=5.4059e+06 cell_area_um2=1.1416e+06 wire_length_um=3.5266e+06 power_mw=40.203 period_ns=9.708 setup_slack_ns=0.40515 hold_slack_ns=0.095065 timed_endpoints=45122 exceptions=20 excepted_endpoints=2228 max_delays_ns=9.7 legal_cells_moved_pct=0
+   SIGNOFF PASS moco_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's scripts on the ECO layout (excerpt)::
+
+   scan shift passed on all 8 chains
+   netlist: reset from X passed: pix_ready, out_valid, out_sof, out_eol known for 48 clk cycles, rec_valid, rec_last for 48 rec_clk cycles
+   PASS utilization: 56.0% of the core (cells and macros, no fillers), band 51% to 57%
+   PASS scan_chains: 8 chains from scan_in[i] to scan_out[i], of 1511, 1511, 1511, 1511, 1511, 1511, 1510, 68 flops
+   PASS clk_skew: 10576 registers, insertion delay 3.295 to 3.621 ns (mean 3.445), skew 0.325 ns against 0.485 ns
+   PASS sram_lead: RB1.mem/A_CLK leads the registers by 1.002 ns, aim 0.90 +/- 0.15 ns
+
+The bench note (runs over 40 s) came from the load of the other checks: on
+the idle machine, ``signoff run signoff/moco.toml --only bench`` at the same
+commit took 26 s, and the seven runs 26.9 s of CPU (Verilator's own
+figures, workload 7.2 s, template_timing 6.1 s, backpressure 5.5 s, packets
+4.8 s). In CI, beside this sign-off, they read 44 s.
+
+Checks added after this run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks were added at commits 4dc0280 and 5eed6ca, after the run, and run
+on their own on the same layouts; the design and its scripts did not change.
+
+- Fingerprints: ``views/moco_frozen_sha256.txt`` and
+  ``views/moco_eco_sha256.txt`` hold the SHA-256 of the synthesized netlist,
+  the final DEF and the final netlist of each database, and the sign-off's
+  ``rebuilt`` check compares them with each rebuild. A second build of
+  f29e048 in another folder gave the same sums for all five files, and
+  ``signoff run --only rebuilt`` passed for both configurations (3 and 1
+  items).
+- Stricter antennas: ``scripts/antenna_strict.sh`` runs a copy of the kit's
+  KLayout antenna deck that counts, on each layer, only the diffusion that
+  the layers up to it join. On the frozen GDS of this run it found no
+  violation in 31 rules (46 minutes, 6.2 GB); on the ECO GDS of the second
+  build, whose DEF has the same SHA-256, none either.
+  Its failing case, a 20 x 20 um Metal1 plate on an inverter's input, fails
+  on Ant.b of every metal.
+
+
+Frozen layout, commit ff1abe6
+-----------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` at commit ff1abe6 rebuilt the block
 from synthesis to GDS and views, and ran the sign-off command in full (both
@@ -76,5 +259,5 @@ command's summary, with the logs' folder left out::
    figures: bench_band_cycles=93272 bench_in_row_stalls=0 bench_out_row_stalls=0 bench_template_holdoff_cycles=89246 synth_cells=49655 die_area_um2=5.4817e+06 core_area_um2=5.4059e+06 cell_area_um2=1.1416e+06 wire_length_um=3.5254e+06 power_mw=40.15 period_ns=9.708 setup_slack_ns=0.84892 hold_slack_ns=0.083939 timed_endpoints=45122 exceptions=20 excepted_endpoints=2228 max_delays_ns=9.7
    SIGNOFF PASS moco: 30 passed; not applicable: frozen, levels, faults, record
 
-The figures went to ``signoff.csv`` (``--record``). Still to do is the ECO
-for the kit update, which needs a sign-off of its own.
+The figures went to ``signoff.csv`` (``--record``). The ECO for the kit
+update then needed a sign-off of its own (``eco.rst``).

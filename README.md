@@ -12,13 +12,17 @@ and the notes for chip integration in `doc/integration.rst`.
 
 ![routed layout](runs/moco_routed.png)
 
-**Sign-off status.** The frozen design and the ECO for the late kit update
-each gave SIGNOFF PASS, with every project script passing: the frozen layout
-in `make signoff` at commit ff1abe6 (`runs/signoff.rst`) and the ECO in
-`make eco-signoff` at commit af2e78c (`runs/eco.rst`). The two ran
-separately, so one `make signoff` that runs both at one commit is still to
-do before the block counts as signed off. Figures below come from the
-frozen run unless a row names another.
+**Signed off at commit f29e048.** One `make signoff` at that commit, from
+an empty build folder, rebuilt the frozen layout and the ECO for the late
+kit update and gave SIGNOFF PASS for both (`moco` and `moco_eco`, 30 checks
+passed each), with every project script passing on both layouts
+(`runs/signoff.rst`). Two checks were added after it, at commits 4dc0280 and
+5eed6ca, and each was run on its own on the same layouts and passed: the
+SHA-256 fingerprints of both databases, compared at each rebuild, and a
+stricter copy of the kit's antenna deck. The RTL, the constraints and the
+layout and ECO scripts did not change after f29e048; the Makefile gained
+the two checks. Figures below come from that run's
+frozen layout unless a row names the ECO.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,7 +30,7 @@ frozen run unless a row names another.
 | hold WNS, fast corner | >= 0 | +0.084 ns | sign-off slack |
 | band registration, worst band | 128,000 cycles | 93,272 | bench `workload` |
 | input / output row stalls | 0 / 0 | 0 / 0 | bench `workload`, `template_timing` |
-| testbench run time, all runs | under 40 s | 18 s of CPU for 7 runs | sign-off bench |
+| testbench run time, all runs | under 40 s | 26.9 s of CPU for 7 runs alone; 40 to 44 s beside a whole sign-off | sign-off bench (`runs/signoff.rst`) |
 | RTL lines / branches covered | 90% / 90% | 99.4% / 97.8% | sign-off coverage |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 15 | sign-off mutants |
 | placed setup WNS, slow corner | within about 5% of the period | +1.23 ns | `runs/README.rst`, placement at 803e5a6 |
@@ -37,12 +41,15 @@ frozen run unless a row names another.
 | SRAM clock lead on the registers | about 0.9 ns, slow corner | 1.02 to 1.04 ns | clock check |
 | clk insertion delay, skew | (measured) | 3.27 to 3.54 ns, 0.28 ns | clock check |
 | static IR drop, each rail | 3% | pass | sign-off ir |
-| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | clean | clean, frozen and ECO | sign-off drc, lvs, antenna |
+| antennas under the stricter deck | clean | 0 violations, frozen and ECO GDS | `make antenna-strict`, `make eco-antenna-strict` |
+| frozen design rebuilds unchanged | same database | same SHA-256 of netlists and DEF in two builds, frozen and ECO | sign-off rebuilt |
 | scan chains | 8, chains 0-6 balanced within 5% | 1,510 to 1,511 flops on clk, 68 on rec_clk; shift passes | scan shift simulation |
 | control outputs after reset | never unknown | known on RTL and netlist | four-state simulation |
 | ECO: banned instances left | 0 | 0 (72 resized in place) | `make eco`, `runs/eco.rst` |
 | ECO: legal cells kept in place | at least 95% | 100% (0 of 62,065 moved) | ECO sign-off goals |
 | ECO: setup / hold WNS at +10% capacitance | >= 0 | +0.405 ns / +0.095 ns | ECO sign-off slack |
+| ECO: clk skew, SRAM clock lead | as frozen | 0.325 ns; 1.00 to 1.03 ns | ECO clock check |
 | placed cells | about 31,000 (plan) | 62,137 routed (49,655 synthesized) | see `runs/lanes-survey.rst` |
 
 ## Closed and open
@@ -61,13 +68,30 @@ specification's floorplan section.
 
 Closed as well: the kit update by script and the ECO on the frozen
 database, with its own sign-off configuration (`signoff/moco_eco.toml`), a
-`[frozen]` table and a goal on the cells moved.
+`[frozen]` table and a goal on the cells moved, and the one `make signoff`
+over both layouts at commit f29e048. The pending list (`signoff/pending`) is
+empty.
 
-Open: one `make signoff` run covering the frozen design and the ECO at one
-commit. The block comes out at about twice the planned cell count at the
-smallest lane count allowed (12 to 24); the outline follows the measured
-area. The mutant bar over all modules is met exactly (26 of 30), so a lost
-catch would fail it. The pending list (`signoff/pending`) is empty.
+Open, and weaknesses found:
+
+- The block comes out at about twice the planned cell count (62,137 routed
+  cells, 49,655 synthesized) at the smallest lane count allowed (12 to 24);
+  the plan's size was corrected and the outline follows the measured area.
+- The mutant bar over all modules is met exactly (26 of 30), so a lost catch
+  would fail it; the survivors and why no run can show them are in
+  `doc/verification.rst`.
+- The testbench's seven runs take 26.9 s of CPU alone but read 40 to 44 s
+  when the other checks of a sign-off or a second sign-off run beside them,
+  against the 40 s aim.
+- The sign-off's RTL check is not a full proof: 486 of 34,286 compare points
+  (correlator lane products) rest on 20,000 random cycles; eqcheck proves
+  the netlists equal to the RTL.
+- The shift-mode entry of the resets (`other`, test mode bypassing the
+  synchronizers) is listed with its reason and not verified by the sign-off.
+- The sign-off does not check metal density, and the block has no metal
+  fill; see the integration notes.
+- The fingerprint and stricter antenna checks have run on their own, not yet
+  inside a whole `make signoff` (3 hours 26 minutes on this machine).
 
 ## Use
 
