@@ -176,7 +176,9 @@ on their own on the same layouts; the design and its scripts did not change.
   KLayout antenna deck that counts, on each layer, only the diffusion that
   the layers up to it join. On the frozen GDS of this run it found no
   violation in 31 rules (46 minutes, 6.2 GB); on the ECO GDS of the second
-  build, whose DEF has the same SHA-256, none either.
+  build, whose DEF has the same SHA-256, none either. At commit 700bac0,
+  ``make antenna-strict`` and ``make eco-antenna-strict`` on this run's own
+  GDS files again read 0 violations in 31 rules each.
   Its failing case, a 20 x 20 um Metal1 plate on an inverter's input, fails
   on Ant.b of every metal.
 
