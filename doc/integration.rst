@@ -4,8 +4,8 @@ Tramore-MOCO integration notes
 ``moco`` is handed to chip integration as a hard block of 2,870 x 1,910 um
 with its own clock trees, scan chains and power grid. It sits between the
 sensor interface on its west side and the trace extractor on its east side,
-and both neighbours abut it. The figures below come from the full sign-off
-at commit ff1abe6.
+and both neighbours abut it. The figures below come from the whole ``make
+signoff`` at commit 3215c71, and equal those of the earlier full sign-offs.
 
 Views
 -----
@@ -89,7 +89,8 @@ Signals use Metal1 to Metal5. The supply pins are TopMetal1 straps
 and TopMetal2 is left to the chip. The block's drop analysis assumes that
 the chip feeds those straps from TopMetal2 straps about 200 um apart, and
 the static drop stays within the 3% that the chip allows the block for each
-rail. Power at the sign-off's workload was 40.2 mW at the typical corner.
+rail. Power at the sign-off's workload was 40.15 mW at the typical corner (40.20 mW
+for the ECO layout).
 
 Keep-out
 --------

@@ -95,6 +95,15 @@ Runs
      - 0
      - 0 (sign-off DRC, both)
      - 3,025,464 (frozen), plus 180 hold buffers (ECO)
+   * - the same make signoff from an empty build folder, with the fingerprint and stricter antenna checks inside, SIGNOFF PASS for both (signoff.rst)
+     - 3215c71
+     - full sign-off of both layouts
+     - +0.849 (frozen), +0.405 (ECO)
+     - 0
+     - +0.084 (frozen), +0.095 (ECO)
+     - 0
+     - 0 (sign-off DRC, both)
+     - 3,025,464 (frozen), plus 180 hold buffers (ECO)
 
 Records: ``lanes-survey.rst`` (the choice of ``LANES``), ``rowbuf-schedule.rst``
 (the row-buffer port model), ``first-placement.rst``, ``clock-tree.rst`` (the

@@ -1,6 +1,165 @@
 Full sign-offs
 ==============
 
+Frozen layout and ECO in one run, commit 3215c71
+------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 3215c71, started on an empty
+build folder (the previous build folder moved aside), rebuilt the frozen
+layout and the ECO and ran every check of both: the sign-off command in full
+for ``signoff/moco.toml`` and ``signoff/moco_eco.toml`` (both modes, slow,
+typical and fast corners), with the fingerprint comparison of each database
+(``rebuilt``) inside it, and beside each sign-off the stricter antenna deck on
+that layout's GDS, then the scan shift simulation, the four-state reset
+simulation on the RTL and the final netlist, the floorplan and chain check and
+the clock check. Both sign-offs gave SIGNOFF PASS, every script passed, and
+make exited with 0 after 9,951 s (2 hours 46 minutes). It is the first whole
+run that holds the fingerprint and stricter antenna checks. Its figures equal
+those of the f29e048 run, so ``runs/signoff.csv`` did not change, and the
+rebuild gave the same SHA-256 sums for the synthesized netlist, final DEF and
+final netlist of both databases as the committed ones in ``views/``. The
+bench printed no run-time note in either sign-off this time (the bench check
+took 39.8 s and 46.6 s with its Verilator build), where the f29e048 run had
+read 40 s and 44 s for the runs alone.
+
+The frozen layout's summary, with the logs' folder and the mutant survivors
+left out (they are the nine listed in the test plan)::
+
+   signoff 1.6d: moco (block, ihp-sg13g2)
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  bench        11 of 11 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  placement    3 of 3 items passed, 65 s
+   PASS  antenna      1 of 1 items passed, 129 s
+   PASS  parasitics   3 of 3 items passed, 187 s
+   PASS  electrical   19 of 19 items passed, 187 s
+   PASS  crossings    6 of 6 items passed, 196 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  slack        39 of 39 items passed, 201 s
+   PASS  corners      12 of 12 items passed, 207 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  equiv        6 of 6 items passed, 211 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  grid         7 of 7 items passed, 226 s
+   PASS  coverage     3 of 3 items passed, 238 s
+           note: 13 points in constant functions, or in code that constants switch off, are not counted
+   PASS  constrained  19 of 19 items passed, 356 s
+           note: timed by set_max_delay alone, with no port budget: rec_rst_n, rst_n
+   PASS  exceptions   3 of 3 items passed, 357 s
+   PASS  clocks       16 of 16 items passed, 357 s
+   PASS  sdc          23 of 23 items passed, 358 s
+           note: the design's flow.sdc names constraints/moco_shift.sdc, which the main [[mode]] does not list
+   PASS  macros       11 of 11 items passed, 380 s
+   PASS  rtl          7 of 7 items passed, 1131 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 486 of 34286 compare points rest on 20000 random cycles (u_correlator.gen_lane[0].lane.product[10], u_correlator.gen_lane[0].lane.product[11], u_correlator.gen_lane[0].lane.product[12] and 483 more)
+   PASS  gatesim      14 of 14 items passed, 1231 s
+   PASS  mutants      2 of 2 items passed, 1319 s
+   PASS  power        4 of 4 items passed, 1414 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  lvs          11 of 11 items passed, 1884 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   PASS  ir           2 of 2 items passed, 2393 s
+           note: static, with ideal supplies: VDD at the 322 points of power.sources; VSS at the 313 points of power.sources
+   PASS  routing      6 of 6 items passed, 3508 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 4984 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_band_cycles=93272 bench_in_row_stalls=0 bench_out_row_stalls=0 bench_template_holdoff_cycles=89246 synth_cells=49655 die_area_um2=5.4817e+06 core_area_um2=5.4059e+06 cell_area_um2=1.1416e+06 wire_length_um=3.5254e+06 power_mw=40.15 period_ns=9.708 setup_slack_ns=0.84892 hold_slack_ns=0.083939 timed_endpoints=45122 exceptions=20 excepted_endpoints=2228 max_delays_ns=9.7
+   SIGNOFF PASS moco: 30 passed; not applicable: frozen, levels, faults, record
+
+The ECO layout's summary, likewise, with the notes naming the updated kit's
+files left out::
+
+   signoff 1.6d: moco_eco (block, ihp-sg13g2)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  bench        11 of 11 items passed, 47 s
+   PASS  structure    6 of 6 items passed, 69 s
+   PASS  placement    3 of 3 items passed, 79 s
+   PASS  antenna      1 of 1 items passed, 132 s
+   PASS  parasitics   3 of 3 items passed, 228 s
+   PASS  electrical   19 of 19 items passed, 231 s
+   PASS  crossings    6 of 6 items passed, 234 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/rst_n
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  slack        39 of 39 items passed, 244 s
+   PASS  grid         7 of 7 items passed, 255 s
+   PASS  corners      17 of 17 items passed, 263 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  equiv        6 of 6 items passed, 266 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  coverage     3 of 3 items passed, 315 s
+           note: 13 points in constant functions, or in code that constants switch off, are not counted
+   PASS  macros       11 of 11 items passed, 410 s
+   PASS  constrained  19 of 19 items passed, 508 s
+           note: timed by set_max_delay alone, with no port budget: rec_rst_n, rst_n
+   PASS  clocks       16 of 16 items passed, 508 s
+   PASS  exceptions   3 of 3 items passed, 510 s
+   PASS  sdc          23 of 23 items passed, 511 s
+           note: the design's flow.sdc names constraints/moco_shift.sdc, which the main [[mode]] does not list
+   PASS  frozen       4 of 4 items passed, 520 s
+   PASS  gatesim      14 of 14 items passed, 1166 s
+   PASS  rtl          7 of 7 items passed, 1182 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 486 of 34286 compare points rest on 20000 random cycles (u_correlator.gen_lane[0].lane.product[10], u_correlator.gen_lane[0].lane.product[11], u_correlator.gen_lane[0].lane.product[12] and 483 more)
+   PASS  mutants      2 of 2 items passed, 1215 s
+   PASS  power        4 of 4 items passed, 1233 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  lvs          11 of 11 items passed, 1716 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   PASS  ir           2 of 2 items passed, 2119 s
+           note: static, with ideal supplies: VDD at the 322 points of power.sources; VSS at the 313 points of power.sources
+   PASS  routing      6 of 6 items passed, 3309 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 4719 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_band_cycles=93272 bench_in_row_stalls=0 bench_out_row_stalls=0 bench_template_holdoff_cycles=89246 synth_cells=49655 die_area_um2=5.4817e+06 core_area_um2=5.4059e+06 cell_area_um2=1.1416e+06 wire_length_um=3.5266e+06 power_mw=40.203 period_ns=9.708 setup_slack_ns=0.40515 hold_slack_ns=0.095065 timed_endpoints=45122 exceptions=20 excepted_endpoints=2228 max_delays_ns=9.7 legal_cells_moved_pct=0
+   SIGNOFF PASS moco_eco: 31 passed; not applicable: levels, faults, record
+
+The project's scripts (excerpt; the lines for the ECO layout follow the
+same pattern with the figures below)::
+
+   frozen: scan shift passed on all 8 chains
+   frozen: netlist: reset from X passed: pix_ready, out_valid, out_sof, out_eol known for 48 clk cycles, rec_valid, rec_last for 48 rec_clk cycles
+   frozen: PASS utilization: 56.0% of the core (cells and macros, no fillers), band 51% to 57%
+   frozen: PASS scan_chains: 8 chains from scan_in[i] to scan_out[i], of 1511, 1511, 1511, 1511, 1511, 1511, 1510, 68 flops
+   frozen: PASS clk_skew: 10576 registers, insertion delay 3.267 to 3.543 ns (mean 3.387), skew 0.276 ns against 0.485 ns
+   frozen: PASS sram_lead: RB1.mem/A_CLK leads the registers by 1.019 ns, aim 0.90 +/- 0.15 ns
+   frozen: antenna_report: 31 rules read, 0 violations
+   eco: scan shift passed on all 8 chains
+   eco: PASS clk_skew: 10576 registers, insertion delay 3.295 to 3.621 ns (mean 3.445), skew 0.325 ns against 0.485 ns
+   eco: PASS sram_lead: RB1.mem/A_CLK leads the registers by 1.002 ns, aim 0.90 +/- 0.15 ns
+   eco: legal_kept 62065, legal_moved 0, banned_after 0
+   eco: antenna_report: 31 rules read, 0 violations
+
 Frozen layout and ECO in one run, commit f29e048
 ------------------------------------------------
 

@@ -12,25 +12,23 @@ and the notes for chip integration in `doc/integration.rst`.
 
 ![routed layout](runs/moco_routed.png)
 
-**Signed off at commit f29e048.** One `make signoff` at that commit, from
+**Signed off at commit 3215c71.** One `make signoff` at that commit, from
 an empty build folder, rebuilt the frozen layout and the ECO for the late
-kit update and gave SIGNOFF PASS for both (`moco` and `moco_eco`, 30 checks
-passed each), with every project script passing on both layouts
-(`runs/signoff.rst`). Two checks were added after it, at commits 4dc0280 and
-5eed6ca, and each was run on its own on the same layouts and passed: the
-SHA-256 fingerprints of both databases, compared at each rebuild, and a
-stricter copy of the kit's antenna deck. The RTL, the constraints and the
-layout and ECO scripts did not change after f29e048; the Makefile gained
-the two checks. Figures below come from that run's
-frozen layout unless a row names the ECO.
+kit update and gave SIGNOFF PASS for both (`moco`, 30 checks passed, and
+`moco_eco`, 31), with every project script passing on both layouts,
+including the SHA-256 fingerprints of both databases and the stricter copy
+of the kit's antenna deck (`runs/signoff.rst`; 2 hours 46 minutes). Its
+figures equal those of the earlier whole run at f29e048. Figures below come
+from the 3215c71 run's frozen layout unless a row names the ECO; later
+commits changed only records and documents.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk setup WNS, slow corner, extracted | >= 0 at 9.708 ns | +0.849 ns (func), +1.286 ns (shift) | sign-off slack |
+| clk setup WNS, slow corner, extracted | >= 0 at 9.708 ns | +0.849 ns (func); shift mode +2.593 ns setup, +1.286 ns recovery | sign-off slack |
 | hold WNS, fast corner | >= 0 | +0.084 ns | sign-off slack |
 | band registration, worst band | 128,000 cycles | 93,272 | bench `workload` |
 | input / output row stalls | 0 / 0 | 0 / 0 | bench `workload`, `template_timing` |
-| testbench run time, all runs | under 40 s | 26.9 s of CPU for 7 runs alone; 40 to 44 s beside a whole sign-off | sign-off bench (`runs/signoff.rst`) |
+| testbench run time, all runs | under 40 s | 26.9 s of CPU for 7 runs alone; no run-time note in either sign-off at 3215c71; 40 to 44 s read beside a whole sign-off at f29e048 | sign-off bench (`runs/signoff.rst`) |
 | RTL lines / branches covered | 90% / 90% | 99.4% / 97.8% | sign-off coverage |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 15 | sign-off mutants |
 | placed setup WNS, slow corner | within about 5% of the period | +1.23 ns | `runs/README.rst`, placement at 803e5a6 |
@@ -42,8 +40,8 @@ frozen layout unless a row names the ECO.
 | clk insertion delay, skew | (measured) | 3.27 to 3.54 ns, 0.28 ns | clock check |
 | static IR drop, each rail | 3% | pass | sign-off ir |
 | DRC, LVS, antennas | clean | clean, frozen and ECO | sign-off drc, lvs, antenna |
-| antennas under the stricter deck | clean | 0 violations, frozen and ECO GDS | `make antenna-strict`, `make eco-antenna-strict` |
-| frozen design rebuilds unchanged | same database | same SHA-256 of netlists and DEF in two builds, frozen and ECO | sign-off rebuilt |
+| antennas under the stricter deck | clean | 0 violations in 31 rules, frozen and ECO GDS | `make antenna-strict`, `make eco-antenna-strict` inside `make signoff` |
+| frozen design rebuilds unchanged | same database | same SHA-256 of netlists and DEF as committed, frozen and ECO, from an empty build folder | sign-off rebuilt |
 | scan chains | 8, chains 0-6 balanced within 5% | 1,510 to 1,511 flops on clk, 68 on rec_clk; shift passes | scan shift simulation |
 | control outputs after reset | never unknown | known on RTL and netlist | four-state simulation |
 | ECO: banned instances left | 0 | 0 (72 resized in place) | `make eco`, `runs/eco.rst` |
@@ -69,8 +67,9 @@ specification's floorplan section.
 Closed as well: the kit update by script and the ECO on the frozen
 database, with its own sign-off configuration (`signoff/moco_eco.toml`), a
 `[frozen]` table and a goal on the cells moved, and the one `make signoff`
-over both layouts at commit f29e048. The pending list (`signoff/pending`) is
-empty.
+over both layouts at commit f29e048, and again at commit 3215c71 with the
+fingerprint and stricter antenna checks inside. The pending list
+(`signoff/pending`) is empty.
 
 Open, and weaknesses found:
 
@@ -80,8 +79,9 @@ Open, and weaknesses found:
 - The mutant bar over all modules is met exactly (26 of 30), so a lost catch
   would fail it; the survivors and why no run can show them are in
   `doc/verification.rst`.
-- The testbench's seven runs take 26.9 s of CPU alone but read 40 to 44 s
-  when the other checks of a sign-off or a second sign-off run beside them,
+- The testbench's seven runs take 26.9 s of CPU alone, and the sign-offs at
+  3215c71 printed no run-time note, but they read 40 to 44 s at f29e048,
+  when the other checks of a sign-off or a second build ran beside them,
   against the 40 s aim.
 - The sign-off's RTL check is not a full proof: 486 of 34,286 compare points
   (correlator lane products) rest on 20,000 random cycles. The sign-off's
@@ -91,8 +91,6 @@ Open, and weaknesses found:
   synchronizers) is listed with its reason and not verified by the sign-off.
 - The sign-off does not check metal density, and the block has no metal
   fill; see the integration notes.
-- The fingerprint and stricter antenna checks have run on their own, not yet
-  inside a whole `make signoff` (3 hours 26 minutes on this machine).
 
 ## Use
 
