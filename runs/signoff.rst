@@ -160,6 +160,21 @@ same pattern with the figures below)::
    eco: legal_kept 62065, legal_moved 0, banned_after 0
    eco: antenna_report: 31 rules read, 0 violations
 
+Release runs on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After that run, ``signoff run signoff/moco.toml --release`` and ``signoff run
+signoff/moco_eco.toml --release`` (each with its own ``--out``, one after the
+other) judged the same build folder at the release bars. Both gave SIGNOFF
+PASS: ``moco`` with 31 checks passed in 3,043 s and ``moco_eco`` with 32 in
+3,157 s, and in each the ``record`` check found the main figures within 2% of
+``runs/signoff.csv`` (slacks within 2% of the period). As a release of over 10,000 cells, their DRC left out
+the kit's extra rules (noted by the command), which the two full sign-offs
+above had run and passed. The last lines::
+
+   SIGNOFF PASS moco: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS moco_eco: 32 passed; not applicable: levels, faults
+
 Frozen layout and ECO in one run, commit f29e048
 ------------------------------------------------
 
