@@ -462,7 +462,7 @@ sign-off's bench check, which builds the testbench with Verilator
 (``--binary --timing``, four build jobs, the PDK's cell and SRAM models) and
 adds up the CPU time of the runs. Every run passes. The times were taken on
 a shared 15-core machine and grow with its load, by about a fifth at a load
-of 15 in our runs.
+of 15 in these runs.
 
 .. table:: Testbench runs in Verilator
 

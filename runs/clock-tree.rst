@@ -6,7 +6,7 @@ registers (clock gates included) with a fanout limit of 8, buffers at most
 151 um apart and a skew bound of 0.2 ns. The SRAM clock pins are taken off
 the clock before the tree is built, so that they are not balanced with the
 registers, and are then given a lead of about 0.9 ns at the slow corner, as
-the design review asks (DR-5). We needed three tries to get the lead
+the design review asks (DR-5). Three tries were needed to get the lead
 repeatable. All figures below are at the slow corner, on placement wire
 estimates unless stated.
 
