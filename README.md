@@ -20,7 +20,8 @@ including the SHA-256 fingerprints of both databases and the stricter copy
 of the kit's antenna deck (`runs/signoff.rst`; 2 hours 46 minutes). Its
 figures equal those of the earlier whole run at f29e048. Figures below come
 from the 3215c71 run's frozen layout unless a row names the ECO; later
-commits changed only records and documents. On the same build, `signoff
+commits changed only records, documents and the CI script's package
+install. On the same build, `signoff
 run --release` passed for both configurations as well.
 
 | target | specification | measured | run |
