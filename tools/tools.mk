@@ -28,6 +28,8 @@ SIMULATE_LIBRARY = -v
 # layout, so they are taken off the reference (--remove-port) and off a copy of
 # the netlist, where they become plain wires. The job holds scan_en at 0.
 EQ_REMOVED_PORTS := scan_out
+# the checker's job, completed from the settings below
+EQ_JOB := tools/eqcheck_job.yaml
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -51,8 +53,16 @@ golden_x=free && \
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/reference.findings; then golden_x=dont_care; fi && \
 sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
   -e "s|@LIBERTY@|$(EQ_LIBERTY)|" \
-  tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml && \
+  $(EQ_JOB) > $(EQ_DIR)/job.yaml && \
 ( cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ) || \
 { tail -n 20 $(EQ_DIR)/eqcheck.log; exit 1; }; \
 grep Verdict $(EQ_DIR)/eqcheck.log
 endef
+
+# Every program that the build, the checks and CI call must be on PATH; CI
+# reaches this through `make ci`. Exit 1 names the first one missing.
+TOOL_PROGRAMS = signoff $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) verilator openroad tclsh klayout
+tools-present:
+	@for tool in $(TOOL_PROGRAMS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools present: $(TOOL_PROGRAMS)"
