@@ -41,7 +41,7 @@ export DESIGN_TOP
 export RESULTS_DIR ?= build/moco
 export SYNTH_DIR := $(RESULTS_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/synth.v
-EQ_DIR = $(shell readlink -f $(RESULTS_DIR))/eqcheck
+EQ_DIR = $(shell readlink -f $(RESULTS_DIR))/equivalence
 EQ_NETLIST ?= $(RESULTS_DIR)/3_3_detail_place.v
 EARLY_DEF ?= $(RESULTS_DIR)/3_3_detail_place.def
 IMAGE_DEF ?= $(RESULTS_DIR)/3_3_detail_place.def
@@ -66,8 +66,8 @@ define unless_unchanged
 	fi
 endef
 
-.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff pin-orders frozen-manifest antenna-strict antenna-strict-fails early eqcheck check-floorplan \
-        check-floorplan-fails ci-flow check-layout early-only eqcheck-only \
+.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff pin-orders frozen-manifest antenna-strict antenna-strict-fails early equivalence check-floorplan \
+        check-floorplan-fails ci-flow check-layout early-only equivalence-only tools-present \
         power-sources place-report image clean
 
 synth:
@@ -206,8 +206,8 @@ signoff: gds views pin-orders frozen-manifest
 early: place
 	$(MAKE) --no-print-directory early-only
 
-eqcheck: place
-	$(MAKE) --no-print-directory eqcheck-only
+equivalence: place
+	$(MAKE) --no-print-directory equivalence-only
 
 check-floorplan: place
 	$(MAKE) --no-print-directory check-layout
@@ -233,7 +233,7 @@ ci-flow: scan
 	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(CI_STAGE).def || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-fails || status=1; \
 	$(MAKE) --no-print-directory early-only EARLY_DEF=$(CI_STAGE).def || status=1; \
-	$(MAKE) --no-print-directory eqcheck-only EQ_NETLIST=$(CI_STAGE).v || status=1; \
+	$(MAKE) --no-print-directory equivalence-only EQ_NETLIST=$(CI_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(CI_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory scan-sim-fails SCAN_NETLIST=$(CI_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(CI_STAGE).v || status=1; \
@@ -265,9 +265,9 @@ check-layout:
 early-only:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
-eqcheck-only:
-	$(call unless_unchanged,$(RESULTS_DIR)/eqcheck.stamp,$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck_job.yaml $(KIT_FILES),\
-	  $(SETTINGS) $(EQ_NETLIST),$(RESULTS_DIR)/eqcheck.stamp,\
+equivalence-only:
+	$(call unless_unchanged,$(RESULTS_DIR)/equivalence.stamp,$(RTL_FILES) $(EQ_NETLIST) $(EQ_JOB) $(KIT_FILES),\
+	  $(SETTINGS) $(EQ_NETLIST),$(RESULTS_DIR)/equivalence.stamp,\
 	  $(prove_equivalence))
 
 # feed points of the drop analysis, at the floorplan's TopMetal1 straps
@@ -288,10 +288,15 @@ image: place
 clean:
 	rm -rf $(RESULTS_DIR)
 
-# Everything that every landing runs: the model's own tests, the sign-off's
-# checks on the sources, and the flow to global placement with its checks.
-ci:
+# Everything that every landing runs: the tools' presence, the model's own
+# tests, both sign-off configurations read, the locked limits compared, the
+# sign-off's checks on the sources, and the flow to global placement with its
+# checks.
+ci: tools-present
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
+	signoff validate signoff/moco.toml
+	signoff validate signoff/moco_eco.toml
+	signoff run signoff/moco_eco.toml --only lock --out build/signoff/ci-lock-eco
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) ci-flow RESULTS_DIR=build/ci

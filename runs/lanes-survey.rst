@@ -2,14 +2,12 @@ Sizing survey of LANES
 ======================
 
 ``LANES`` is fixed at the first synthesis to come nearest the planned
-31,000 placed cells. We synthesized the full RTL at commit b5f980c (every
-unit in, before the clock-gate sharing of the simulation work) at 12, 13
-and 16 lanes, with the slow Liberty, LEF wire estimates and four threads:
-
-.. code-block:: text
-
-   LANES=<n> DESIGN_TOP=moco SYNTH_DIR=build/lanes/L<n> gatesyn tools/synth.tcl
-   (other settings as the Makefile exports them)
+31,000 placed cells. The full RTL at commit b5f980c (every unit in, before
+the clock-gate sharing of the simulation work) was synthesized at 12, 13 and
+16 lanes, with the slow Liberty, LEF wire estimates and four threads, by the
+synthesis script with ``LANES`` and ``SYNTH_DIR`` set and the other settings
+as the Makefile exports them; the command line is in the tools README
+(Tools, section Sizing survey).
 
 .. list-table:: Synthesized cells by lane count
    :header-rows: 1

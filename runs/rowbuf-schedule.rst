@@ -1,8 +1,8 @@
 Row-buffer schedule model
 =========================
 
-We modelled the four row-buffer ports cycle by cycle before writing the warp,
-with the policy that the RTL now uses: bank = {r[0], r[1] xor w[0]}, a window
+The four row-buffer ports were modelled cycle by cycle before the warp was
+written, with the policy that the RTL now uses: bank = {r[0], r[1] xor w[0]}, a window
 of three words for each of four rows (window r mod 4, place w mod 3), fetch
 decisions for the three oldest beats of the look-ahead (two beats ahead of
 use), the soonest-needed fetch first on each bank and then by row, a younger
@@ -19,7 +19,7 @@ pixel per pixel (the gradient limit), in both directions, at all 16 x 16
 combinations of the vertical and horizontal 1/16 phase. The patch grids are
 7x7 values with neighbour differences up to 16 (random, or always at the
 limit), interpolated by the specification's shift-field formula over whole
-frames. The worst field we could construct alternates the vertical value by
+frames. The worst field constructed alternates the vertical value by
 16 between neighbouring patches while the horizontal values stretch the frame
 by the most allowed, again at every phase.
 
@@ -64,8 +64,8 @@ Two weaker policies did not stall here. With three-word windows a row needs a
 new word only every second beat, so a one-beat look-ahead (``--lookahead 1``)
 and bank = {r[0], w[0]} with the full look-ahead (``--bank plain``) both gave
 0 stalls over the same sweep. The two-beat look-ahead and the xor bank
-mapping are therefore margin in our model rather than a need, and we kept
-them because the specification asks for both.
+mapping are therefore margin in the model rather than a need, and both are
+kept because the specification asks for both.
 
 For the RTL this means:
 

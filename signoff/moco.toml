@@ -83,8 +83,3 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "rst_n"
 driver = "sg13g2_buf_4"
-
-# outline, fixed at RTL freeze: 2,870 x 1,910 um
-[[goal]]
-figure = "die_area_um2"
-max = 5481700

@@ -108,11 +108,6 @@ driver = "sg13g2_buf_4"
 name = "rst_n"
 driver = "sg13g2_buf_4"
 
-# outline, fixed at RTL freeze: 2,870 x 1,910 um
-[[goal]]
-figure = "die_area_um2"
-max = 5481700
-
 # At least 95% of the cells that stay legal keep their frozen place. Resized
 # cells, the replaced banned ones among them, are left out of the base, which
 # only raises the share.

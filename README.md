@@ -87,8 +87,9 @@ Open, and weaknesses found:
   against the 40 s aim.
 - The sign-off's RTL check is not a full proof: 486 of 34,286 compare points
   (correlator lane products) rest on 20,000 random cycles. The sign-off's
-  equivalence check of the netlists passed, and in CI eqcheck proves the
-  stitched placed netlist equal to the RTL.
+  equivalence check of the netlists passed, and in CI the equivalence check
+  (`make equivalence-only`, tools/) proves the stitched placed netlist equal
+  to the RTL.
 - The shift-mode entry of the resets (`other`, test mode bypassing the
   synchronizers) is listed with its reason and not verified by the sign-off.
 - The sign-off does not check metal density, and the block has no metal
