@@ -291,14 +291,15 @@ clean:
 # Everything that every landing runs: the tools' presence, the model's own
 # tests, both sign-off configurations read, the locked limits compared for
 # both (where the lock lies beside the checkout; elsewhere the command skips
-# it, so the ECO configuration's run adds its design check to judge
-# something), the sign-off's checks on the sources, and the flow to global
-# placement with its checks.
+# it, so the ECO configuration's run adds its design check, on the updated
+# kit's copy, to judge something), the sign-off's checks on the sources, and
+# the flow to global placement with its checks.
 ci: tools-present
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
 	signoff validate signoff/moco.toml
 	signoff validate signoff/moco_eco.toml
+	$(MAKE) --no-print-directory kit-update
 	signoff run signoff/moco_eco.toml --only lock,design --out build/signoff/ci-lock-eco
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) ci-flow RESULTS_DIR=build/ci
