@@ -660,11 +660,35 @@ Sizing
 ``LANES`` is a parameter of ``moco`` from 12 to 24, fixed at the first
 synthesis to come nearest 31,000 placed cells. The counts behind the choice
 are in the run records. The planned size was an estimate, and the block is
-larger than it at any lane count: at 13 lanes it synthesizes to about 49,700
-cells, places at about 57,600 and routes at about 62,100 (fillers and decaps
-not counted), mostly because of the 10,644 scan flops with their reset and
-the buffers that repair adds. The plan's size is corrected to these
-figures, and the outline follows the measured area.
+larger than it at any lane count. At 13 lanes the release build synthesizes
+to 49,655 standard cells and routes at 62,129 (fillers and decaps not
+counted; the eight SRAMs aside). The run records' size account counts both
+netlists by cell class and by unit; the excess over the planned 31,000 falls
+into these parts:
+
+- Synthesized logic, 49,655 cells against about 31,000. The warp is 21,333
+  cells against the 6,500 planned for it with the row-buffer write path: its
+  gather keeps the four-row window and the captured taps in 2,872 registers
+  and selects the taps through wide multiplexers (4,377 ``a22oi`` cells).
+  Binning is 6,076 against 2,500 (its line store is 3,211 registers), the
+  peak unit 3,344 against 1,500 and the record path 2,754 against 1,000. The
+  correlator, at 10,993, is near its share at 13 lanes.
+- Load-enable logic, inside the count above. The kit has no flip-flop with
+  an enable, so each of the 4,670 registers with a load enable (of 10,644)
+  gets a multiplexer whose hold branch feeds its output back to its D pin:
+  9,266 gates, about a fifth of the synthesized cells.
+- Registers: 10,644 against the 6,700 planned. The scan swap replaces each
+  flip-flop by a scan flip-flop one for one, and the reset is inside the
+  flip-flop cell, so neither adds cells.
+- The flow's cells, 12,474 net against the 4,000 to 6,000 planned: 8,831
+  timing and electrical repair buffers, 3,531 tie cells (1,662 of them on
+  the SRAMs' unused and test pins), 3,382 buffers and inverters of the clock
+  trees, 499 hold buffers and 132 port buffers, less 3,901 synthesized cells
+  that repair took out or replaced (3,288 buffers, 447 inverters, 164 gates
+  and the two shared tie cells).
+
+The plan's size is corrected to these figures, and the outline follows the
+measured area.
 
 Unit interfaces
 ---------------

@@ -108,8 +108,13 @@ Runs
 Records: ``lanes-survey.rst`` (the choice of ``LANES``), ``rowbuf-schedule.rst``
 (the row-buffer port model), ``first-placement.rst``, ``clock-tree.rst`` (the
 SRAMs' early branch), ``first-route.rst`` (the first routed layouts and full
-sign-offs), ``signoff.rst`` (the passing full sign-offs), ``eco.rst`` (the kit update and
-the ECO on the frozen layout).
+sign-offs), ``signoff.rst`` (the passing full sign-offs, release 1.0 and its worst
+paths), ``eco.rst`` (the kit update and the ECO on the frozen layout).
+Generated from the release build by the scripts named beside them:
+``size-account.rst`` (``size_account.py``, cells by class and unit),
+``clock-tree-levels.rst`` (``clock_tree.py``, the clock tree level by level)
+and ``signoff-paths.rst`` (``worst_paths.py``, the worst paths of both
+layouts).
 
 The 13-lane placement of commit 2ce71ca missed the period by 1.37 ns. Its
 paths were not read before the next change, which repairs setup once more

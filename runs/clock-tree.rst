@@ -65,6 +65,73 @@ build.
    * - hold buffers inserted after the tree and at global route
      - 47 and 446
 
-The tree of ``clk`` is deep (42 to 47 levels, 3,321 buffers), mostly
-because of the 2.9 mm width of the die and the 151 um buffer spacing. Setup
-and hold at sign-off pass with it, so it was left as it is.
+The tree as it stands at release 1.0
+------------------------------------
+
+The figures below come from the routed netlist and the sign-off timing
+report (slow corner, mode func) of the release build, the ``make signoff``
+at commit aac6c66; the record Clock tree by level lists every level with
+the cells it uses, and is generated from the same files.
+
+.. list-table:: The ``clk`` tree of the release build
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells of the tree (buffers, inverters, 18 clock gates, the SRAM branch)
+     - 3,373
+   * - levels from the pin to a register
+     - 42 to 47, median 44
+   * - the first 13 levels
+     - one chain of 13 inverters (nine ``inv_8``, one ``inv_4``, three ``inv_2``)
+       before the first branch
+   * - levels 1 to 41 (the trunk)
+     - 726 cells, 536 of them (74%) driving one pin only
+   * - levels 42 to 47 (the leaves)
+     - 2,647 cells driving the 10,576 register clock pins, mostly ``buf_2``,
+       ``inv_4`` and ``inv_8``
+   * - buffers and inverters of drive strength 1
+     - 251 of 3,355, most of them in the trunk (levels 23 to 42)
+   * - insertion delay of the registers, sign-off clocks check, slow corner
+     - mean 3.516 ns, skew 0.253 ns
+   * - worst setup path: launch clock arrival (late) / capture (early)
+     - 3.719 ns / 3.348 ns, 43 cells each
+   * - shared part of the two clock paths
+     - 16 cells, to ``clkbuf_15_1_0_clk``: 1.181 ns late, 1.069 ns early
+   * - not shared, launch (late) / capture (early)
+     - 2.538 ns / 2.280 ns
+   * - clock reconvergence pessimism credit
+     - 0.113 ns
+   * - estimated OCV cost of the part not shared (derates 0.95 and 1.05)
+     - 0.241 ns, 2.5% of the period, besides the 0.3 ns setup uncertainty
+
+The tree builder ran with a fanout limit of 8, buffers at most 150 um apart
+and a skew bound of 0.2 ns, and with every buffer and inverter of the kit
+open to it. The clock pin sits in the middle of the west edge of a die
+2,870 um wide, so the trunk crosses up to about 2.8 mm. At 150 um a stage it
+becomes a long chain of repeaters, many of them single-fanout inverter
+pairs, and where a stage drives a short wire the builder took drive-1 and
+drive-2 cells. The registers of any two leaves therefore share only the
+first 16 cells of about 43, and the 0.241 ns of derate on the rest comes
+off the setup margin of every path between distant leaves, with the
+0.113 ns of pessimism credit covering the shared part only. The deep trunk
+also makes the insertion delay (3.5 ns, a third of the period) that the
+neighbours must allow for at the pins. Setup (+0.849 ns) and hold
+(+0.084 ns) pass at sign-off with this tree, and the layout is frozen, so
+it stays as it is in release 1.0; it is listed as an open weakness.
+
+What would be tried next, one change a run, each judged after the clock
+tree stage by the tree's depth, the shared part of the worst paths, the
+insertion delay and the setup slack:
+
+- Drop the 150 um bound on the buffer distance, or raise it to what a
+  drive-8 or drive-16 buffer carries on Metal4 and Metal5 within the slew
+  limit, so that the trunk needs fewer repeaters.
+- Give the builder only drive-4 to drive-16 buffers for the trunk and a
+  drive-16 root, so that no drive-1 cell sits above the leaves.
+- Route the trunk on Metal4 and Metal5 under a non-default rule with double
+  width and spacing, for lower resistance and coupling per stage.
+- Cluster the leaves by region before the trunk is built, so that registers
+  that talk to each other (the warp's gather, a correlator lane) share more
+  of their clock path and more pessimism is credited back.
+

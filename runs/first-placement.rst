@@ -61,6 +61,10 @@ Results
      - 8
      - 1,883,882
 
+These counts are of the 16-lane netlist of this first run. The release
+build's cells, at 13 lanes, are counted by class and by unit in the run
+record Size account.
+
 The worst setup paths end in the warp's fetch schedule
 (``u_warp.u_schedule.place_valid``). The hold misses at the SRAM inputs are
 the ones that the early SRAM clock branch is planned to clear (design review

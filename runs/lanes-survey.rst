@@ -56,3 +56,12 @@ specification allows, would not come nearer. A first attempt to shrink the
 warp (narrower taps, per-window byte selects, counters in place of carried
 row and beat) took it from 23,467 to 20,313 cells; its window loading and
 fetch scheduling remain the largest parts.
+
+The release build's size account (the run record Size account) counts the
+synthesized and the routed netlist by class and by unit with one rule for
+the cells that synthesis leaves unnamed, and its figures take the place of
+the estimates above: warp 21,333, correlator 10,993, binning 6,076, peak
+3,344, shift field 3,070, record path 2,754, input 1,416 and output 495
+synthesized cells. The flow added 12,474 cells net, not 4,000 to 6,000, so
+13 lanes routes at 62,129 standard cells rather than the 55,000 foreseen
+here; the account names the parts.
