@@ -4,8 +4,11 @@ Tramore-MOCO integration notes
 ``moco`` is handed to chip integration as a hard block of 2,870 x 1,910 um
 with its own clock trees, scan chains and power grid. It sits between the
 sensor interface on its west side and the trace extractor on its east side,
-and both neighbours abut it. The figures below come from the whole ``make
-signoff`` at commit 3215c71, and equal those of the earlier full sign-offs.
+and both neighbours abut it. These notes go with release 1.0 of the block
+(tag ``release-1.0``). The figures below come from the whole ``make
+signoff`` at commit aac6c66, the release's build, which gave SIGNOFF PASS
+for the frozen layout and the ECO, and equal those of the earlier full
+sign-offs at commits f29e048 and 3215c71.
 
 Views
 -----
@@ -89,8 +92,43 @@ Signals use Metal1 to Metal5. The supply pins are TopMetal1 straps
 and TopMetal2 is left to the chip. The block's drop analysis assumes that
 the chip feeds those straps from TopMetal2 straps about 200 um apart, and
 the static drop stays within the 3% that the chip allows the block for each
-rail. Power at the sign-off's workload was 40.15 mW at the typical corner (40.20 mW
-for the ECO layout).
+rail. The sign-off's static analysis feeds ``VDD`` at 322 points and ``VSS``
+at 313, one where each of those chip straps, at y = 95 um and every 200 um
+above it, crosses a TopMetal1 strap of the block, with ideal supplies there.
+
+.. list-table:: Drop, power and electrical margins at sign-off (commit aac6c66)
+   :header-rows: 1
+
+   * - figure
+     - frozen layout
+     - ECO layout
+   * - static drop, VDD
+     - 0.081% (0.97 mV), worst at ``clkbuf_41_215__f_clk`` (1651.3, 608.9 um)
+     - 0.083% (0.99 mV), same place
+   * - static drop, VSS
+     - 0.053% (0.64 mV), worst at ``clkbuf_38_35_0_clk`` (2770.5, 484.1 um)
+     - 0.054% (0.64 mV), same place
+   * - power at the workload, typical corner
+     - 40.15 mW: internal 31.77, switching 8.23, leakage 0.15; of it the
+       clock network 13.06 and the SRAMs 2.08
+     - 40.20 mW
+   * - worst slew against its limit, slow corner
+     - 0.293 ns of 0.595 ns at ``B0.mem/A_ADDR[7]``
+     - 0.318 ns of 0.595 ns at ``B1.mem/A_DIN[3]``
+   * - worst capacitance against its limit, slow corner
+     - 5.0 fF of 64 fF at ``B1.mem/A_DOUT[38]``
+     - 264.2 fF of 300 fF at ``rebuffer20458/X``
+   * - fanout
+     - 8 of 8 at ``_039634_/Y``
+     - 8 of 8, same pin
+   * - clock slew at the registers, typical corner
+     - 52.9 ps of 150 ps
+     - 54.7 ps of 150 ps
+
+The power figure takes the activity of every pin (100% of 223,821 pins
+annotated) from the testbench's ``workload`` run, 1,129,345 cycles of
+``clk`` with ``clk`` at 9.708 ns and ``rec_clk`` at 20 ns, simulated on the
+final netlist without cell delays, so glitch power is left out.
 
 Keep-out
 --------
