@@ -12,17 +12,31 @@ and the notes for chip integration in `doc/integration.rst`.
 
 ![routed layout](runs/moco_routed.png)
 
-**Signed off at commit 3215c71.** One `make signoff` at that commit, from
-an empty build folder, rebuilt the frozen layout and the ECO for the late
-kit update and gave SIGNOFF PASS for both (`moco`, 30 checks passed, and
-`moco_eco`, 31), with every project script passing on both layouts,
-including the SHA-256 fingerprints of both databases and the stricter copy
-of the kit's antenna deck (`runs/signoff.rst`; 2 hours 46 minutes). Its
-figures equal those of the earlier whole run at f29e048. Figures below come
-from the 3215c71 run's frozen layout unless a row names the ECO; later
-commits changed only records, documents and the CI script's package
-install. On the same build, `signoff
-run --release` passed for both configurations as well.
+## Status: Release 1.0
+
+**Release 1.0** is tagged `release-1.0`. Its figures come from one `make
+signoff` at commit aac6c66, started from an empty build folder, which gave
+SIGNOFF PASS for the frozen layout (`moco`, 30 checks) and for the ECO
+after the late kit update (`moco_eco`, 31), with every project script
+passing on both layouts (the clone lay apart from the locked limits, so its
+`lock` check was N/A); `signoff run --release` then passed for both
+configurations on the same build, `lock` included (`runs/signoff.rst`). The
+commits from aac6c66 to the tag change only records and documents: `git diff --stat aac6c66 release-1.0` on `rtl/`,
+`flow/`, `constraints/`, `tools/`, `scripts/`, `eco/`, `tb/`, `tests/`,
+`signoff/`, `design.json` and the `Makefile` is empty.
+
+The release holds the frozen and the ECO databases as `make signoff` builds
+them (`build/moco/` and `build/moco/eco/`), the hand-off views of both (GDS,
+abstract LEF, Liberty at three corners, netlist, SPEF, SDC), the pin orders
+for both neighbours and the SHA-256 fingerprints of both databases, which
+the sign-off compares with every rebuild (`views/`; see
+`doc/integration.rst`). What stays open is the list of weaknesses under
+Closed and open below. To rebuild it: `make signoff` from a clean checkout,
+which took 2 hours 53 minutes on this machine's 15 cores, with at most
+33.3 GB of its 48 GB of memory in use and a build folder of 5.0 GB.
+
+Figures below come from the aac6c66 run's frozen layout unless a row names
+the ECO.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,7 +44,7 @@ run --release` passed for both configurations as well.
 | hold WNS, fast corner | >= 0 | +0.084 ns | sign-off slack |
 | band registration, worst band | 128,000 cycles | 93,272 | bench `workload` |
 | input / output row stalls | 0 / 0 | 0 / 0 | bench `workload`, `template_timing` |
-| testbench run time, all runs | under 40 s | 26.9 s of CPU for 7 runs alone; no run-time note in either sign-off at 3215c71; 40 to 44 s read beside a whole sign-off at f29e048 | sign-off bench (`runs/signoff.rst`) |
+| testbench run time, all runs | under 40 s | 26.9 s of CPU for 7 runs alone; no run-time note in the frozen sign-off at aac6c66, 44 s noted in its ECO sign-off beside the stricter antenna run | sign-off bench (`runs/signoff.rst`) |
 | RTL lines / branches covered | 90% / 90% | 99.4% / 97.8% | sign-off coverage |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 15 | sign-off mutants |
 | placed setup WNS, slow corner | within about 5% of the period | +1.23 ns | `runs/README.rst`, placement at 803e5a6 |
@@ -39,8 +53,12 @@ run --release` passed for both configurations as well.
 | keep-out, south-east | 150 um square | clear of cells, blockages on every layer | floorplan check |
 | pin edges | pix_ and clocks west, out_ east, rec_ north, scan south | all 130 pins on their edges | floorplan check |
 | SRAM clock lead on the registers | about 0.9 ns, slow corner | 1.02 to 1.04 ns | clock check |
-| clk insertion delay, skew | (measured) | 3.27 to 3.54 ns, 0.28 ns | clock check |
-| static IR drop, each rail | 3% | pass | sign-off ir |
+| clk insertion delay, skew | (measured) | 3.27 to 3.54 ns, 0.28 ns (clock check); mean 3.516 ns, skew 0.253 ns (sign-off clocks) | clock check, sign-off clocks; the tree in `runs/clock-tree.rst` |
+| static IR drop, each rail | 3% | VDD 0.081% (0.97 mV, at `clkbuf_41_215__f_clk`), VSS 0.053% (0.64 mV); ECO 0.083% (0.99 mV) and 0.054% (0.64 mV) | sign-off ir: static, fed at 322 VDD and 313 VSS points where the chip's TopMetal2 straps, 200 um apart, cross the block's TopMetal1 straps |
+| power at the workload | (measured) | 40.15 mW at the typical corner (internal 31.77, switching 8.23, leakage 0.15; clock network 13.06); ECO 40.20 mW | sign-off power: activity of every pin from the bench's `workload` run on the final netlist without cell delays (1,129,345 clk cycles), so glitches are left out |
+| worst slew, slow corner | the Liberty limits | 0.293 ns of 0.595 ns at `B0.mem/A_ADDR[7]`; ECO 0.318 ns of 0.595 ns at `B1.mem/A_DIN[3]` | sign-off electrical |
+| worst capacitance, slow corner | the Liberty limits | 5.0 fF of 64 fF at `B1.mem/A_DOUT[38]`; ECO 264.2 fF of 300 fF at `rebuffer20458/X` | sign-off electrical |
+| fanout | 8, the kit's limit | 8 at `_039634_/Y`, no margin, frozen and ECO | sign-off electrical |
 | DRC, LVS, antennas | clean | clean, frozen and ECO | sign-off drc, lvs, antenna |
 | antennas under the stricter deck | clean | 0 violations in 31 rules, frozen and ECO GDS | `make antenna-strict`, `make eco-antenna-strict` inside `make signoff` |
 | frozen design rebuilds unchanged | same database | same SHA-256 of netlists and DEF as committed, frozen and ECO, from an empty build folder | sign-off rebuilt |
@@ -50,7 +68,7 @@ run --release` passed for both configurations as well.
 | ECO: legal cells kept in place | at least 95% | 100% (0 of 62,065 moved) | ECO sign-off goals |
 | ECO: setup / hold WNS at +10% capacitance | >= 0 | +0.405 ns / +0.095 ns | ECO sign-off slack |
 | ECO: clk skew, SRAM clock lead | as frozen | 0.325 ns; 1.00 to 1.03 ns | ECO clock check |
-| placed cells | about 31,000 (plan) | 62,137 routed (49,655 synthesized) | see `runs/lanes-survey.rst` |
+| placed cells | about 31,000 (plan) | 62,129 standard cells routed, 49,655 synthesized, and 8 SRAMs | `runs/size-account.rst`, `runs/lanes-survey.rst` |
 
 ## Closed and open
 
@@ -69,21 +87,42 @@ specification's floorplan section.
 Closed as well: the kit update by script and the ECO on the frozen
 database, with its own sign-off configuration (`signoff/moco_eco.toml`), a
 `[frozen]` table and a goal on the cells moved, and the one `make signoff`
-over both layouts at commit f29e048, and again at commit 3215c71 with the
-fingerprint and stricter antenna checks inside. The pending list
-(`signoff/pending`) is empty.
+over both layouts at commit f29e048, again at commit 3215c71 with the
+fingerprint and stricter antenna checks inside, and at commit aac6c66 for
+release 1.0, with the outline goal taken from the locked limits. The pending
+list (`signoff/pending`) is empty.
 
 Open, and weaknesses found:
 
-- The block comes out at about twice the planned cell count (62,137 routed
-  cells, 49,655 synthesized) at the smallest lane count allowed (12 to 24);
-  the plan's size was corrected and the outline follows the measured area.
+- The block comes out at about twice the planned cell count: 62,129
+  standard cells routed against about 31,000, at 13 lanes, the fewest cells
+  of the range 12 to 24. Synthesis gives 49,655: the warp 21,333 against the
+  6,500 planned (its gather's 2,872 registers and wide tap multiplexers),
+  binning 6,076 against 2,500, the peak unit and the record path about
+  1,800 each over their share; inside these, 9,266 gates are load-enable
+  multiplexers on 4,670 of the 10,644 registers, as the kit has no enable
+  flip-flop. The flow adds 12,474 net against the 4,000 to 6,000 planned:
+  8,831 repair buffers, 3,531 tie cells, 3,382 clock-tree cells, 499 hold
+  buffers and 132 port buffers, less 3,901 synthesized cells that repair
+  removed. The account by class and unit is in `runs/size-account.rst` and
+  the specification's Sizing section; the plan's size was corrected and the
+  outline follows the measured area.
+- The clock tree of `clk` is deep: 42 to 47 levels from the pin to a
+  register, a chain of 13 inverters before the first branch, a trunk of 726
+  cells of which 74% drive one pin, and 251 drive-1 buffers and inverters.
+  The insertion delay is 3.5 ns at the slow corner, and two distant leaves
+  share only 16 of about 43 cells, so on the worst setup path the part not
+  shared costs an estimated 0.24 ns of derate against 0.11 ns of pessimism
+  credit. The layout is frozen, so the tree stays; `runs/clock-tree.rst`
+  records it and what would be tried next (no 150 um repeater bound, only
+  drive-4 to drive-16 cells in the trunk, a non-default rule on Metal4 and
+  Metal5, regional clustering).
 - The mutant bar over all modules is met exactly (26 of 30), so a lost catch
   would fail it; the survivors and why no run can show them are in
   `doc/verification.rst`.
-- The testbench's seven runs take 26.9 s of CPU alone, and the sign-offs at
-  3215c71 printed no run-time note, but they read 40 to 44 s at f29e048,
-  when the other checks of a sign-off or a second build ran beside them,
+- The testbench's seven runs take 26.9 s of CPU alone, but read 40 to 44 s
+  when the other checks of a sign-off or a second build run beside them
+  (44 s in the ECO sign-off at aac6c66, none noted in its frozen one),
   against the 40 s aim.
 - The sign-off's RTL check is not a full proof: 486 of 34,286 compare points
   (correlator lane products) rest on 20,000 random cycles. The sign-off's
@@ -97,8 +136,11 @@ Open, and weaknesses found:
 
 ## Use
 
-- `make ci` (what `.ci/run` calls) runs the model's tests, the case check, the
-  sign-off command's `lock,design,bench,coverage,mutants`, and the flow to the
+- `make ci` (what `.ci/run` calls) checks that every tool is on PATH
+  (`make tools-present`), runs the model's tests and the case check, reads
+  both sign-off configurations (`signoff validate`), runs the ECO
+  configuration's `lock,design` on the updated kit's copy and the main
+  configuration's `lock,design,bench,coverage,mutants`, and the flow to the
   stitched global placement with the floorplan and chain check, the early
   sign-off, the equivalence proof, the scan shift and reset simulations, and
   the checks' failing cases.
