@@ -28,12 +28,16 @@ export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SLOW_MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export CLOCK_GATE_CELL := sg13g2_slgcp_1
+# inferred clock gates: the fewest bits of an enable that get gates, and the
+# most bits behind one gate (the kit's fanout limit)
+export CLOCK_GATE_MIN_BITS := 3
+export CLOCK_GATE_MAX_BITS := 8
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # constraints
 SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 export SIGNOFF_SDC_DIR := /opt/signoff
-export SYNTH_SDC := constraints/moco_func.sdc
+export SYNTH_SDC := constraints/moco_synth.sdc
 export FLOW_SDC := constraints/moco_func.sdc
 
 # results
@@ -49,7 +53,7 @@ IMAGE_PNG ?= runs/moco_placed.png
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(FAST_LIB) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 FLOW_FILES = flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(KIT_FILES)
-SETTINGS = $(THREADS) $(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH_SDC) $(FLOW_SDC)
+SETTINGS = $(THREADS) $(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(SYNTH_SDC) $(FLOW_SDC)
 
 # A stage runs unless the stamp beside its outputs holds the hash of its
 # inputs' contents and settings: $(1) stamp, $(2) inputs, $(3) settings,
@@ -96,7 +100,7 @@ scan: global-place
 	  || { tail -n 20 $(RESULTS_DIR)/3_2_scan.log; exit 1; })
 
 place: scan
-	$(call unless_unchanged,$(RESULTS_DIR)/3_3_detail_place.stamp,$(RESULTS_DIR)/3_2_scan.odb flow/detail_place.tcl $(FLOW_FILES),\
+	$(call unless_unchanged,$(RESULTS_DIR)/3_3_detail_place.stamp,$(RESULTS_DIR)/3_2_scan.odb flow/detail_place.tcl flow/ties.tcl $(FLOW_FILES),\
 	  $(SETTINGS),$(RESULTS_DIR)/3_3_detail_place.odb $(RESULTS_DIR)/3_3_detail_place.def,\
 	  $(PNR) flow/detail_place.tcl > $(RESULTS_DIR)/3_3_detail_place.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/3_3_detail_place.log; exit 1; })

@@ -40,10 +40,6 @@ set_output_delay {*}$rec_outside -min 0.0 $record_outputs
 set_input_delay {*}$rec_outside -max 11.0 [get_ports rec_ready]
 set_input_delay {*}$rec_outside -min 0.0 [get_ports rec_ready]
 
-# The resets are asserted asynchronously and released through each domain's synchronizer,
-# so they carry no input delay. Their paths are bounded instead, and hold is not checked.
-set_max_delay 9.7 -ignore_clock_latency -from [get_ports {rst_n rec_rst_n}]
-# no hold check from the asynchronous resets, see above
-set_false_path -hold -from [get_ports {rst_n rec_rst_n}]
-
+# The resets' bounds are in moco_resets.sdc, which each mode reads after this
+# file; synthesis bounds them in its own way (moco_synth.sdc).
 source constraints/moco_crossings.sdc

@@ -19,6 +19,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_load 0.010 [get_ports {scan_out[*]}]
 
 source constraints/moco_ports.sdc
+source constraints/moco_resets.sdc
 
 # scan inputs, tester
 set_input_delay {*}$clk_outside -max 10.0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -9,6 +9,10 @@ read_sdc $::env(FLOW_SDC)
 # scan_en stays free in the flow, as in global placement
 unset_case_analysis [get_ports scan_en]
 
+# tie cells shared by their loads, and kept so by the repairs
+source flow/ties.tcl
+set_opt_config -keep_tie_cells 1
+
 # A buffer on every port, so that the neighbours see one known load and drive
 buffer_ports
 estimate_parasitics -placement

@@ -163,8 +163,15 @@ place_edge_pins [port_names {scan_en test_mode scan_in[*] scan_out[*]}] \
 source flow/pdn.tcl
 source flow/scan_swap.tcl
 
-# Each tied macro pin gets its own tie cell beside it.
+# Each tied pin gets its own tie cell beside it for global placement; the
+# loads share tie cells again after it (flow/ties.tcl).
 repair_tie_fanout
+
+# Repairs buffer only where a limit of the specification asks: laypnr's
+# cures of nets that switching neighbours could throw (resets, SRAM inputs,
+# wires over the SRAMs) answer no limit, so they are off. The setting is kept
+# in the database for every later stage.
+set_signoff_parts -noise_cures 0
 global_connect
 
 # every supply shape joined

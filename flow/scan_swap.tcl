@@ -46,3 +46,33 @@ foreach inst [$block getInsts] {
 if {[llength $left]} {
   error "[llength $left] storage cells have no scan twin, such as [lindex $left 0]"
 }
+
+# Clock gates that synthesis inferred (named clockgate$N) come with SCE tied
+# low. Each takes scan_en, as the gates written in the RTL do, so that every
+# flop behind it shifts; in capture the gate follows its enable.
+set inferred_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+  if {![string match {clockgate$*} [$inst getName]]} continue
+  set sce [$inst findITerm SCE]
+  set net [$sce getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/SCE is unconnected"
+  }
+  # the net must be a constant 0, driven by a tie-low cell
+  set tied 0
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    if {[[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+      error "[$inst getName]/SCE is on [$net getName], which [[$driver getInst] getName] drives, not on a constant 0"
+    }
+    set tied 1
+  }
+  if {!$tied} {
+    error "[$inst getName]/SCE is on [$net getName], which nothing drives"
+  }
+  $sce disconnect
+  $sce connect $scan_enable
+  incr inferred_gates
+}
+puts "inferred clock gates joined to scan_en: $inferred_gates"

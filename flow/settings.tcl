@@ -61,6 +61,13 @@ set top_strap_offset 13.6
 # placement
 set place_density 0.55
 
+# tie cells: loads a tie, the wire of a tie net and the wire's share of the
+# net's capacitance,
+# in um (derived in the specification, section "Release 1.1")
+set tie_max_fanout 8
+set tie_max_wire 140.0
+set tie_max_wire_share 0.5
+
 # clock tree
 set clock_cluster_size 8
 set clock_buffer_distance 150.0

@@ -48,7 +48,7 @@ for port in $(EQ_REMOVED_PORTS); do \
     echo "$$port is still a port of the netlist copy"; exit 1; \
   fi; \
 done && \
-cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages && \
+cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints && \
 golden_x=free && \
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/reference.findings; then golden_x=dont_care; fi && \
 sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
