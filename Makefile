@@ -249,7 +249,8 @@ ci-flow: scan
 
 # clock trees against the plan, on the final stage's figures
 check-clock: final
-	python3 scripts/check_clock.py --figures $(RESULTS_DIR)/6_clock.txt --settings flow/settings.tcl
+	python3 scripts/check_clock.py --figures $(RESULTS_DIR)/6_clock.txt --settings flow/settings.tcl \
+	  --netlist $(RESULTS_DIR)/6_final.v $(addprefix --lib ,$(SLOW_LIB) $(SLOW_MACRO_LIBS))
 
 # The check must fail on the planted clock faults and name both.
 check-clock-fails:

@@ -27,14 +27,435 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
+# clk trunk
+# A trunk of clock_trunk_buffer cells carries clk from the west pin along the
+# blank strip at mid-height to the die's centre, and from there as an H, of
+# equal lengths to each end, to one tap at the middle of each of the
+# clock_tap_columns x clock_tap_rows regions of the die. Each register and
+# clock gate on clk joins the tap of its region, and the tree builder builds
+# the tree from each tap to its sinks, and below the gates that the RTL
+# instantiates. The trunk's nets keep to clock_trunk_layers under a rule of
+# double spacing. Geometry and cells are derived in the specification,
+# section "Release 1.1", "Clock trunk".
+set clk_net [$block findNet clk]
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set trunk_cells {}
+set trunk_nets {}
+proc snap_to_row {x y} {
+  global block dbu
+  # the row whose span holds x and whose centre lies nearest y
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] / double($dbu) || $x > [$box xMax] / double($dbu) - 5.0} continue
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error [format "no row holds a trunk cell at x %.1f um" $x]
+  }
+  set box [$best getBBox]
+  return [list [expr {round($x * $dbu)}] [$box yMin] [$best getOrient]]
+}
+proc trunk_cell {name input_net x y} {
+  global block trunk_master trunk_cells trunk_nets
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  lassign [snap_to_row $x $y] ix iy orient
+  $inst setOrient $orient
+  $inst setLocation $ix $iy
+  $inst setPlacementStatus PLACED
+  lappend trunk_cells $inst
+  lappend trunk_nets $net
+  return $net
+}
+
+set die_box [$block getDieArea]
+set die_w [expr {[$die_box xMax] / double($dbu)}]
+set die_h [expr {[$die_box yMax] / double($dbu)}]
+set clk_pin_y [expr {[lindex [[lindex [$clk_net getBTerms] 0] getFirstPinLocation] 2] / double($dbu)}]
+set centre_x [expr {$die_w / 2.0}]
+# the middle of the blank strip between the second and third macro bands
+set strip_y $clock_trunk_y
+# west pin to the centre, in clock_trunk_spans equal runs
+set net $clk_net
+set run [expr {$centre_x / $clock_trunk_spans}]
+set net [trunk_cell clk_trunk_root $net $clock_trunk_root_x $clk_pin_y]
+for {set i 1} {$i < $clock_trunk_spans} {incr i} {
+  set net [trunk_cell clk_trunk_west_$i $net [expr {$i * $run}] $strip_y]
+}
+set centre [trunk_cell clk_trunk_centre $net $centre_x $strip_y]
+# The H: an arm to the middle of each half of the die along the strip, a
+# branch from there to the middle of each row of regions, and then halves of
+# the row's columns, to a tap at the middle of each region.
+set region_w [expr {$die_w / $clock_tap_columns}]
+set region_h [expr {$die_h / $clock_tap_rows}]
+set taps {}
+proc halves {name input first last row y} {
+  global region_w taps
+  if {$last - $first == 1} {
+    dict set taps [list $first $row] [trunk_cell clk_tap_${first}_$row $input [expr {($first + 0.5) * $region_w}] $y]
+    return
+  }
+  set middle [expr {($first + $last) / 2}]
+  foreach {from to} [list $first $middle $middle $last] {
+    set x [expr {($from + $to) / 2.0 * $region_w}]
+    set node [trunk_cell ${name}_$from $input $x $y]
+    halves ${name}_$from $node $from $to $row $y
+  }
+}
+set half_columns [expr {$clock_tap_columns / 2}]
+set strip_taps {}
+foreach side {west east} first [list 0 $half_columns] {
+  set arm_x [expr {($first + $half_columns / 2.0) * $region_w}]
+  set arm [trunk_cell clk_trunk_$side $centre $arm_x $strip_y]
+  # The blank strip between the macros of a column is walled off from both
+  # channels by the macros, so its sinks get a tap of their own on the strip,
+  # as many cells from the pin as the other taps.
+  set strip_net $arm
+  for {set level 1} {$level < $clock_tap_levels_below_arm} {incr level} {
+    set strip_net [trunk_cell clk_trunk_${side}_strip_$level $strip_net $arm_x $strip_y]
+  }
+  dict set strip_taps $side [trunk_cell clk_tap_strip_$side $strip_net $arm_x $strip_y]
+  for {set row 0} {$row < $clock_tap_rows} {incr row} {
+    set y [expr {($row + 0.5) * $region_h}]
+    set branch [trunk_cell clk_trunk_${side}_$row $arm $arm_x $y]
+    halves clk_trunk_${side}_$row $branch $first [expr {$first + $half_columns}] $row $y
+  }
+}
+if {[dict size $taps] != $clock_tap_columns * $clock_tap_rows} {
+  error "the H gives [dict size $taps] taps, not $clock_tap_columns x $clock_tap_rows"
+}
+# the tap nets are the tree builder's; the trunk's own nets are the others
+set tap_nets [concat [dict values $taps] [dict values $strip_taps]]
+set trunk_only {}
+foreach net $trunk_nets {
+  if {[lsearch $tap_nets $net] < 0} {
+    lappend trunk_only $net
+  }
+}
+
+# Clock gates and their buffers
+# The kit's only clock gate is of drive 1, too weak for the sign-off's
+# 150 ps clock edge at a register pin behind eight flops and their wire. So a
+# gate drives buffers of clock_gate_buffer, at most clock_gate_max_loads of
+# them, and each buffer drives a group of at most clock_gate_max_loads of the
+# gate's flops whose box has a half-perimeter of at most
+# clock_gate_max_spread um, and stands at the group's middle. A gate with
+# more groups than it may drive is copied, each copy taking the same clock,
+# enable and scan enable and the next groups along; every gate stands at the
+# middle of its buffers. A gate's flops are split into groups in two along
+# the longer side of their box until each group meets both bounds, each split
+# taking a whole number of full groups to one side, so that groups that
+# follow each other in the list lie near each other.
+proc spread {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc split_groups {loads limit reach} {
+  lassign [spread $loads] dx dy
+  if {[llength $loads] <= $limit && $dx + $dy <= $reach} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
+  if {[llength $loads] > $limit} {
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set first [expr {$limit * ($groups / 2)}]
+  } else {
+    set first [expr {[llength $loads] / 2}]
+  }
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $reach] \
+                 [split_groups [lrange $sorted $first end] $limit $reach]]
+}
+proc middle_of {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+proc new_cell {master name} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return $inst
+}
+set gate_buffer_master [[ord::get_db] findMaster $clock_gate_buffer]
+set reach [expr {round($clock_gate_max_spread * $dbu)}]
+set gate_copies 0
+set gate_buffers 0
+set gates [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $::env(CLOCK_GATE_CELL)]
+foreach entry $gates {
+  set gate [lindex $entry 0]
+  set out [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set groups [split_groups $loads $clock_gate_max_loads $reach]
+  set clock_in [[$gate findITerm CLK] getNet]
+  set enable [[$gate findITerm GATE] getNet]
+  set test [[$gate findITerm SCE] getNet]
+  for {set first 0} {$first < [llength $groups]} {incr first $clock_gate_max_loads} {
+    set number [expr {$first / $clock_gate_max_loads}]
+    if {$number == 0} {
+      set this $gate
+      set this_net $out
+    } else {
+      set this [new_cell [$gate getMaster] "[$gate getName]_copy$number"]
+      set this_net [odb::dbNet_create $block "[$out getName]_copy$number"]
+      [$this findITerm CLK] connect $clock_in
+      [$this findITerm GATE] connect $enable
+      [$this findITerm SCE] connect $test
+      [$this findITerm GCLK] connect $this_net
+      $this setPlacementStatus PLACED
+      incr gate_copies
+    }
+    $this_net setSigType CLOCK
+    set middles {}
+    set buffer_number 0
+    foreach group [lrange $groups $first [expr {$first + $clock_gate_max_loads - 1}]] {
+      incr buffer_number
+      set buffer [new_cell $gate_buffer_master "[$this getName]_buffer$buffer_number"]
+      set buffer_net [odb::dbNet_create $block "[$this_net getName]_buffer$buffer_number"]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $this_net
+      [$buffer findITerm X] connect $buffer_net
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      set middle [middle_of $group]
+      $buffer setLocation {*}$middle
+      $buffer setPlacementStatus PLACED
+      lappend middles $middle
+      incr gate_buffers
+    }
+    $this setLocation {*}[middle_of $middles]
+  }
+}
+puts "clock gates: [llength $gates] with $gate_copies copies, driving $gate_buffers buffers of $clock_gate_buffer"
+
+# the blank strip between the macro bands, and the macro columns
+set strip_ly 1e9
+set strip_uy -1e9
+set strip_west_lx 1e9
+set strip_west_ux -1e9
+set strip_east_lx 1e9
+set strip_east_ux -1e9
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set lx [expr {[$box xMin] / double($dbu)}]
+  set ux [expr {[$box xMax] / double($dbu)}]
+  set ly [expr {[$box yMin] / double($dbu)}]
+  set uy [expr {[$box yMax] / double($dbu)}]
+  # the macros just below and above the strip
+  if {$uy <= $strip_y && $uy > $strip_uy - 1e9 && $uy > [expr {$strip_y - 100}]} {
+    set strip_ly [expr {min($strip_ly, $uy)}]
+  }
+  if {$ly >= $strip_y && $ly < [expr {$strip_y + 100}]} {
+    set strip_uy [expr {max($strip_uy, $ly)}]
+  }
+  if {$ux <= $centre_x} {
+    set strip_west_lx [expr {min($strip_west_lx, $lx)}]
+    set strip_west_ux [expr {max($strip_west_ux, $ux)}]
+  } else {
+    set strip_east_lx [expr {min($strip_east_lx, $lx)}]
+    set strip_east_ux [expr {max($strip_east_ux, $ux)}]
+  }
+}
+puts [format "blank strip: y %.1f to %.1f, west column x %.1f to %.1f, east column x %.1f to %.1f" \
+  $strip_ly $strip_uy $strip_west_lx $strip_west_ux $strip_east_lx $strip_east_ux]
+if {$strip_ly >= $strip_uy} {
+  error "no blank strip found around y $strip_y"
+}
+
+# registers and gates to the tap of their region
+set moved 0
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch $trunk_cells $inst] >= 0} continue
+  if {[[$inst getMaster] isBlock]} {
+    error "[$inst getName] is still on clk"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set column [expr {min($clock_tap_columns - 1, int($x / $region_w))}]
+  set row [expr {min($clock_tap_rows - 1, int($y / $region_h))}]
+  set tap [dict get $taps [list $column $row]]
+  foreach {side lx ux} [list west $strip_west_lx $strip_west_ux east $strip_east_lx $strip_east_ux] {
+    if {$x > $lx && $x < $ux && $y > $strip_ly && $y < $strip_uy} {
+      set tap [dict get $strip_taps $side]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $tap
+  incr moved
+}
+puts "clk trunk: [llength $trunk_cells] cells of $clock_trunk_buffer, [dict size $taps] taps, $moved sinks moved to the taps"
+if {[llength [$clk_net getITerms]] != 1} {
+  error "clk still reaches [expr {[llength [$clk_net getITerms]] - 1}] pins besides the trunk's root"
+}
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus LOCKED
+}
+set_dont_touch $trunk_cells
+create_ndr -name clock_trunk -spacing $clock_trunk_spacing
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
+set_dont_touch [get_nets [lmap net $trunk_only {$net getName}]]
+
 # trees
+# From each tap and from rec_clk, of buffers of drive 2 or more. The clock
+# gates and their buffers stand as placed above and get no tree.
+set tree_nets [concat [lmap net $tap_nets {$net getName}] rec_clk]
 # The kit's fanout limit of 8 holds on clock nets too.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_buffers -no_inverters \
+  -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
   -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_max_skew -no_gate_clones
+  -max_skew $clock_max_skew -no_gate_clones -no_tree_balance
 set_propagated_clock [all_clocks]
-write_db $::env(RESULTS_DIR)/4_1_cts.odb
 estimate_parasitics -placement
+
+# Balance between the taps
+# The tree builder balances each tap's tree alone, so the taps' registers
+# arrive at different times. Each tap whose registers arrive on the mean
+# earlier than the latest tap's get buffers of clock_balance_buffer in front
+# of the tap cell, beside it, as many as make up the difference.
+set ::clock_tree_built 1
+source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
+proc tap_sinks {tap_net} {
+  # register and macro clock pins below a tap, through buffers and gates
+  set found {}
+  set frontier [list $tap_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master] || $master eq $::env(CLOCK_GATE_CELL)} {
+          if {$master eq $::env(CLOCK_GATE_CELL) && [[$iterm getMTerm] getName] ne "CLK"} continue
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } else {
+          lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+proc tap_means {} {
+  global tap_nets
+  set latency {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $time
+  }
+  set means {}
+  foreach net $tap_nets {
+    set sum 0.0
+    set count 0
+    foreach pin [tap_sinks $net] {
+      if {![dict exists $latency $pin]} continue
+      set sum [expr {$sum + [dict get $latency $pin]}]
+      incr count
+    }
+    if {$count} {
+      dict set means $net [expr {$sum / $count}]
+    }
+  }
+  return $means
+}
+proc pad_tap {tap_net count} {
+  # count buffers between the tap cell and the trunk net that feeds it
+  global block
+  set tap_cell ""
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_cell [$iterm getInst]
+    }
+  }
+  $tap_cell setDoNotTouch 0
+  set input [$tap_cell findITerm A]
+  set feed [$input getNet]
+  lassign [$tap_cell getLocation] x y
+  set master [[ord::get_db] findMaster $::clock_balance_buffer]
+  for {set i 1} {$i <= $count} {incr i} {
+    set name "[$tap_cell getName]_delay$i"
+    while {[$block findInst $name] ne "NULL"} {
+      append name _
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    $feed setDoNotTouch $held
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  $tap_cell setDoNotTouch 1
+}
+set means [tap_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "taps before balance: %s" [join [lmap {net mean} $means {format "%s %.3f" [$net getName] $mean}] ", "]]
+# one buffer's delay, as measured on the earliest tap
+set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
+pad_tap $earliest 1
+detailed_placement
+estimate_parasitics -placement
+set step [expr {[dict get [tap_means] $earliest] - [dict get $means $earliest]}]
+puts [format "one %s before a tap adds %.3f ns" $clock_balance_buffer $step]
+if {$step <= 0.0} {
+  error "a balance buffer added no delay"
+}
+dict set means $earliest [expr {[dict get $means $earliest] + $step}]
+dict for {net mean} $means {
+  set count [expr {int(round(($latest - $mean) / $step))}]
+  if {$count > 0} {
+    pad_tap $net $count
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set means [tap_means]
+puts [format "taps after balance: %s" [join [lmap {net mean} $means {format "%s %.3f" [$net getName] $mean}] ", "]]
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 # register latency at the slow corner
 set ::clock_tree_built 1
@@ -42,11 +463,12 @@ source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
 set register_latency [mean_clock_arrival clk slow]
 puts [format "clk register latency at the slow corner: %.3f ns" $register_latency]
 
-# early branch
-# The SRAM clock pins get a small tree of their own, rooted in a buffer at the
-# middle of the pins. The root's input is fed from a register tree net near
-# the root whose arrival gives the SRAMs their lead. The stub to the root adds
-# its own delay, so the nearest few candidates are tried and the best is kept.
+# early branches
+# Each SRAM's clock pin gets a buffer of its own beside it, fed from the tree
+# net whose arrival gives that SRAM its lead over the registers that drive
+# its A_DIN and A_ADDR pins: the lead is measured against those registers, so
+# that hold into the SRAM keeps its margin. The stub to the buffer adds its
+# own delay, so the best of the nearest few candidates is kept.
 proc arrival_at {pin_name} {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
   if {[regexp {\(clk \^\) r -?[0-9][0-9.eE+-]*:(-?[0-9][0-9.eE+-]*)} $text -> late]} {
@@ -69,89 +491,101 @@ foreach inst [$block getInsts] {
   lappend tree_drivers [list $net $x $y $arrival]
 }
 
-set sram_net [odb::dbNet_create $block sram_clock]
-$sram_net setSigType CLOCK
-set sum_x 0
-set sum_y 0
-foreach pin $sram_clock_pins {
-  $pin connect $sram_net
-  lassign [$pin getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set root_x [expr {$sum_x / [llength $sram_clock_pins]}]
-set root_y [expr {$sum_y / [llength $sram_clock_pins]}]
-set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_root]
-[$sram_root findITerm X] connect $sram_net
-[$sram_root findITerm VDD] connect [$block findNet VDD]
-[$sram_root findITerm VSS] connect [$block findNet VSS]
-$sram_root setLocation $root_x $root_y
-$sram_root setPlacementStatus PLACED
 
-# Tree nets by cost for a given arrival: a picosecond off it counts as five
-# microns of stub from the root.
-proc feed_candidates {target count} {
-  global tree_drivers root_x root_y dbu
+# mean clock arrival of the registers that drive an SRAM's data and address
+proc launch_latency {sram} {
+  set pins [concat [get_pins -quiet "$sram/A_DIN*"] [get_pins -quiet "$sram/A_ADDR*"]]
+  if {![llength $pins]} {
+    error "$sram has no A_DIN or A_ADDR pins"
+  }
+  set sum 0.0
+  set count 0
+  foreach cell [get_fanin -to $pins -startpoints_only -only_cells] {
+    if {[get_full_name $cell] eq ""} continue
+    set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+    if {![llength $clock_pin]} continue
+    set sum [expr {$sum + [arrival_at [get_full_name $clock_pin]]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register drives the data or address of $sram"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Tree nets by cost for a given arrival, near a point: a picosecond off the
+# arrival counts as five microns of stub.
+proc feed_candidates {target count x0 y0} {
+  global tree_drivers dbu
   set ranked {}
   foreach candidate $tree_drivers {
     lassign $candidate net x y arrival
-    set cost [expr {5000.0 * abs($arrival - $target) + (abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+    # a net that already has the kit's most loads, 8, takes no feed
+    if {[llength [$net getITerms]] - 1 >= 8} continue
+    set cost [expr {5000.0 * abs($arrival - $target) + (abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
     lappend ranked [list $cost $net $arrival]
   }
   lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]
 }
-proc feed_sram_root {net} {
-  global sram_root
-  set input [$sram_root findITerm A]
+proc feed_buffer {buffer net} {
+  set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
+    set old [$input getNet]
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $input disconnect
+    $old setDoNotTouch $held
   }
+  # a trunk net is held from repairs, and takes the buffer all the same
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $input connect $net
+  $net setDoNotTouch $held
   estimate_parasitics -placement
 }
-proc sram_latency {} {
-  global sram_clock_pins
-  set latest 0.0
-  foreach pin $sram_clock_pins {
-    set latest [expr {max($latest, [arrival_at "[[$pin getInst] getName]/A_CLK"])}]
-  }
-  return $latest
-}
 
-set sram_target [expr {$register_latency - $sram_clock_lead}]
-lassign [lindex [feed_candidates [expr {$sram_target - $sram_branch_estimate}] 1] 0] cost net feed_arrival
-feed_sram_root $net
-clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $clock_cluster_size \
-  -distance_between_buffers $clock_buffer_distance -no_gate_clones
+set sram_buffers {}
+foreach pin $sram_clock_pins {
+  set sram [[$pin getInst] getName]
+  set net [odb::dbNet_create $block "${sram}_clk"]
+  $net setSigType CLOCK
+  $pin connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "${sram}_clock_buffer"]
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer
+}
 detailed_placement
 estimate_parasitics -placement
-set branch_latency [expr {[sram_latency] - $feed_arrival}]
-puts [format "SRAM tree: %.3f ns from the root's feed to the pins" $branch_latency]
 
-set best ""
-foreach candidate [feed_candidates [expr {$sram_target - $branch_latency}] $sram_feed_trials] {
-  lassign $candidate cost net arrival
-  feed_sram_root $net
-  set miss [expr {[sram_latency] - $sram_target}]
-  puts [format "  feed %s at %.3f ns: SRAM latency %.3f ns, %+.3f ns from the aim" \
-    [$net getName] $arrival [sram_latency] $miss]
-  if {$best eq "" || abs($miss) < $best_miss} {
-    set best $net
-    set best_miss [expr {abs($miss)}]
+set lead_table {}
+foreach pin $sram_clock_pins buffer $sram_buffers {
+  set sram [[$pin getInst] getName]
+  set launch [launch_latency $sram]
+  set target [expr {$launch - $sram_clock_lead - $sram_lead_estimate_bias}]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach candidate [feed_candidates [expr {$target - $sram_buffer_estimate}] $sram_feed_trials $x $y] {
+    lassign $candidate cost net arrival
+    feed_buffer $buffer $net
+    set miss [expr {[arrival_at $sram/A_CLK] - $target}]
+    if {$best eq "" || abs($miss) < $best_miss} {
+      set best $net
+      set best_miss [expr {abs($miss)}]
+    }
+  }
+  feed_buffer $buffer $best
+  set latency [arrival_at $sram/A_CLK]
+  puts [format "%s/A_CLK: latency %.3f ns, its registers %.3f ns, lead %.3f ns on placement estimates, fed from %s" \
+    $sram $latency $launch [expr {$launch - $latency}] [$best getName]]
+  if {$best_miss > $sram_lead_window} {
+    error [format "the clock lead of %s misses its aim by %.3f ns" $sram $best_miss]
   }
 }
-feed_sram_root $best
-if {$best_miss > $sram_lead_window} {
-  error [format "the SRAM clock lead misses its aim by %.3f ns" $best_miss]
-}
-
-# lead achieved
-foreach pin $sram_clock_pins {
-  set name "[[$pin getInst] getName]/A_CLK"
-  set latency [arrival_at $name]
-  puts [format "%s: latency %.3f ns, lead %.3f ns" $name $latency [expr {$register_latency - $latency}]]
-}
-puts "SRAM tree fed from [[[$sram_root findITerm A] getNet] getName]"
 report_clock_latency -clock clk > $::env(RESULTS_DIR)/4_1_latency.txt
 
 # repair on the built clock

@@ -89,9 +89,15 @@ global_route -start_incremental
 dict for {cell names} $banned {
   set replacement [dict get $replacements $cell]
   foreach name $names {
+    # the clock trunk's cells are held from the repairs, and are resized here
+    # all the same, in place
+    set inst [[ord::get_db_block] findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     if {![replace_cell $name $replacement]} {
       error "$name could not take $replacement"
     }
+    $inst setDoNotTouch $held
   }
   puts "replaced [llength $names] $cell by $replacement"
 }

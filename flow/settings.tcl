@@ -12,11 +12,17 @@ set aspect_ratio 1.5
 set core_area [expr {($macro_area + $cell_area) / ($target_utilization / 100.0)}]
 set die_width [expr {round(sqrt($core_area * $aspect_ratio) / 10.0) * 10.0}]
 set die_height [expr {round($die_width / $aspect_ratio / 10.0) * 10.0}]
+# Release 1.1 keeps release 1.0's outline, pins, keep-out and macro places
+# exactly (the outline is fixed at RTL freeze, and the RTL is unchanged); the
+# floorplan check holds the die to this.
+set frozen_die {2870.0 1910.0}
 
 # core
 set core_margin 7.56
-# Three points either way is 0.14 mm2, a fifth of the cells' area: beyond it
-# the outline no longer fits the netlist and is derived again.
+# Placed utilization (cells and macros, no fillers): release 1.0 filled 55.0%
+# of the core, release 1.1 fills 54.0%, with the outline unchanged. The band
+# is release 1.1's measured figure, 54%, three points either way; three
+# points is 0.16 mm2, about a sixth of the cells' area.
 set utilization_band {51.0 57.0}
 
 # macro columns and logic regions, widths in um
@@ -69,16 +75,48 @@ set tie_max_wire 140.0
 set tie_max_wire_share 0.5
 
 # clock tree
-set clock_cluster_size 8
+# clk trunk: cells, runs from the west pin to the centre, the blank strip's
+# middle (um), the root's distance from the pin (um), the regions that get a
+# tap, and the trunk's layers and spacing
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_spans 1
+set clock_trunk_y 969.6
+set clock_trunk_root_x 15.0
+set clock_tap_columns 8
+set clock_tap_rows 2
+# cells from an arm of the H to a tap: a branch, the halves and the tap
+set clock_tap_levels_below_arm 4
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_spacing {Metal4:Metal5 *2}
+# cells of the trees below the taps: no drive 1 above the leaves, none at all
+set clock_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# buffers that delay the early taps to the latest tap's mean arrival
+set clock_balance_buffer sg13g2_buf_8
+# slew that the trees aim at on their nets, slow corner (ns)
+set clock_max_slew 0.25
+# Sinks of a leaf buffer: the kit's fanout limit is 8; at 6 the trees from
+# the taps came out 0.19 ns earlier on the mean than at 8, for 260 fewer cells
+set clock_cluster_size 6
+# clock gates: loads of a gate and of each of its buffers, the half-perimeter
+# of the box of a buffer's flops (um), and the buffer
+set clock_gate_max_loads 8
+set clock_gate_max_spread 150.0
+set clock_gate_buffer sg13g2_buf_4
 set clock_buffer_distance 150.0
 set clock_max_skew 0.2
-# SRAM clock lead on the registers at the slow corner, and how far a tree
-# net's arrival may miss it
-set sram_clock_lead 0.9
-set sram_lead_window 0.15
+# SRAM clock lead at the slow corner, against the registers that drive each
+# SRAM's A_DIN and A_ADDR: the middle of the specification's window of 0.95
+# to 1.10 ns, and how far an SRAM may miss it; the candidates tried for each
+# SRAM's feed, and the delay of its buffer and stub, first guess (ns)
+set sram_clock_lead 1.025
+set sram_lead_window 0.075
 set sram_feed_trials 12
+# The extracted leads of the routed layout come out lower than those of the
+# placement estimates at the clock-tree stage: by 0.05 to 0.12 ns on the first
+# release 1.1 layout, whose gates drove their flops directly, and by 0.01 to
+# 0.09 ns once the gates drove buffers. The feeds aim this much higher.
+set sram_lead_estimate_bias 0.04
+set sram_buffer_estimate 0.15
 set hold_margin 0.05
 set sram_clock_buffer sg13g2_buf_8
-# latency of the SRAM tree from its root's input, first guess
-set sram_branch_estimate 1.0
 

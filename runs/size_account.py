@@ -39,13 +39,14 @@ CLASSES = [
 FLOP = re.compile(r"sg13g2_s?df")
 # flow-added cells by instance name
 ORIGINS = [
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|sram_clock)")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|sram_clock|clk_trunk_|clk_tap_)|_buffer\d+$|\.mem_clock_buffer$")),
+    ("clock gate copies", re.compile(r".*_copy\d+$")),
     ("hold repair", re.compile(r"^hold\d")),
     ("port buffers", re.compile(r"^(input|output)\d|^scan_out_buffer")),
     ("timing and electrical repair",
      re.compile(r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length|remap|place)\d")),
 ]
-UNNAMED = re.compile(r"^(_\d+_|[a-z_]+\d+|[a-z_]+_\d+(_\d+)*|clkbuf_.*|clkload.*|FILLER.*|TAP.*|PHY.*|ANTENNA.*)$")
+UNNAMED = re.compile(r"^(_\d+_|[a-z_]+\d+|[a-z_]+_\d+(_\d+)*|clkbuf_.*|clkload.*|clk_trunk_.*|clk_tap_.*|tie_.*|FILLER.*|TAP.*|PHY.*|ANTENNA.*)$")
 
 
 def cell_class(cell):
@@ -173,6 +174,9 @@ class Netlist:
         for cell, name, pins in self.instances:
             self.cells[name] = cell
             outs = outputs.get(cell)
+            if outs is None and cell == "sg13g2_antennanp":
+                # the antenna diode has no Liberty view and drives nothing
+                outs = set()
             if outs is None:
                 sys.exit("%s: no Liberty view of %s" % (path, cell))
             self.out_nets[name] = []
@@ -336,7 +340,7 @@ def main():
     out.append(table("Cells by class", ["class", "synthesized", "routed", "added by the flow"], rows))
 
     origins = ["synthesized logic", "tie cells", "timing and electrical repair", "hold repair",
-               "port buffers", "clock tree", "antenna diodes"]
+               "port buffers", "clock tree", "clock gate copies", "antenna diodes"]
     rows = [[o, fmt(routed["by_origin"][o])] for o in origins if routed["by_origin"][o]]
     if set(routed["by_origin"]) - set(origins):
         sys.exit("unlisted origin: %s" % (set(routed["by_origin"]) - set(origins)))

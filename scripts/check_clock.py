@@ -1,14 +1,22 @@
 #!/usr/bin/env python3
-"""Holds the built clock trees to the plan: the SRAMs' lead, skew and insertion delay."""
+"""Holds the built clock trees to the plan: the SRAMs' lead, skew and insertion
+delay from the final stage's figures, and, given the final netlist, the levels
+of the clk tree and its buffers and inverters by drive strength and level."""
 
 import argparse
+import collections
+import os
 import re
 import subprocess
 import sys
 
 CLOCKS = {"clk": 9.708, "rec_clk": 20.0}
-# Register skew at the slow corner, as a share of the period
+# Register skew at the slow corner, as a share of the period, and for clk the
+# specification's release 1.1 aims: skew, mean insertion delay and levels
 SKEW_SHARE = 0.05
+CLK_SKEW_NS = 0.25
+CLK_MEAN_LATENCY_NS = 2.5
+CLK_LEVELS = 25
 
 
 def read_settings(path, names):
@@ -21,6 +29,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", required=True, help="clock figures written by the final stage")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", help="final netlist, for the tree's levels and drive strengths")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty of the cells and macros, with --netlist")
     args = parser.parse_args()
     settings = read_settings(args.settings, ["sram_clock_lead", "sram_lead_window"])
 
@@ -52,17 +62,68 @@ def main():
             continue
         count, early, mean, late = (figures[key] for key in keys)
         skew = late - early
-        check("%s_skew" % clock, count > 0 and skew <= SKEW_SHARE * period,
+        limit = CLK_SKEW_NS if clock == "clk" else SKEW_SHARE * period
+        check("%s_skew" % clock, count > 0 and skew <= limit,
               "%d registers, insertion delay %.3f to %.3f ns (mean %.3f), skew %.3f ns against %.3f ns"
-              % (count, early, late, mean, skew, SKEW_SHARE * period))
+              % (count, early, late, mean, skew, limit))
+        if clock == "clk":
+            check("clk_latency", mean <= CLK_MEAN_LATENCY_NS,
+                  "mean insertion delay %.3f ns against %.2f ns" % (mean, CLK_MEAN_LATENCY_NS))
 
     aim = settings["sram_clock_lead"]
     window = settings["sram_lead_window"]
     check("sram_count", len(leads) == 8, "%d SRAM clock pins, 8 planned" % len(leads))
     for pin, lead in sorted(leads.items()):
-        check("sram_lead", abs(lead - aim) <= window,
-              "%s leads the registers by %.3f ns, aim %.2f +/- %.2f ns" % (pin, lead, aim, window))
+        check("sram_lead", abs(lead - aim) <= window + 1e-9,
+              "%s leads the registers that drive its data and address by %.3f ns, window %.3f to %.3f ns"
+              % (pin, lead, aim - window, aim + window))
+
+    if args.netlist:
+        tree_levels(args.netlist, args.lib, check)
     sys.exit(1 if failed else 0)
+
+
+def tree_levels(netlist_path, libs, check):
+    """Levels of the clk tree from the port to each register, and its buffers
+    and inverters by drive strength and level. A cell is at the leaf level if
+    it drives a register or a clock gate; none above it may have drive 1."""
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "runs"))
+    import clock_tree  # noqa: E402
+    import size_account  # noqa: E402
+    netlist = size_account.Netlist(netlist_path, size_account.liberty_outputs(libs))
+    level, sinks, macros = clock_tree.walk(netlist, "clk")
+    if not level or not sinks:
+        check("clk_levels", False, "no tree found behind clk in %s" % netlist_path)
+        return
+    deepest = max(sinks)
+    check("clk_levels", deepest <= CLK_LEVELS,
+          "%d to %d levels from the clk port to a register, at most %d"
+          % (min(d for d in sinks if d > 0), deepest, CLK_LEVELS))
+
+    def drives_sink(name):
+        for out in netlist.out_nets[name]:
+            for load in netlist.loads.get(out, []):
+                cell = netlist.cells[load]
+                if not clock_tree.TREE_CELL.match(cell) or cell.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
+                    return True
+        return False
+
+    table = collections.Counter()
+    above_leaf_drive1 = []
+    for name, depth in level.items():
+        cell = netlist.cells[name]
+        m = re.match(r"sg13g2_(buf|inv)_(\d+)$", cell)
+        if not m:
+            continue
+        leaf = drives_sink(name)
+        table[(depth, m.group(1), int(m.group(2)), leaf)] += 1
+        if m.group(2) == "1" and not leaf:
+            above_leaf_drive1.append(name)
+    for (depth, kind, drive, leaf), count in sorted(table.items()):
+        print("INFO clk_tree: level %d, %s drive %d%s: %d" % (depth, kind, drive, " (leaf)" if leaf else "", count))
+    check("clk_drive1", not above_leaf_drive1,
+          "%d buffers and inverters of drive 1 above the leaf level%s"
+          % (len(above_leaf_drive1), ", such as %s" % above_leaf_drive1[0] if above_leaf_drive1 else ""))
 
 
 if __name__ == "__main__":

@@ -215,6 +215,13 @@ def main():
     expected = (0.0, 0.0, settings["die_width"], settings["die_height"])
     report.check("outline", design["die"] == expected,
                  "die %s, settings %s" % (design["die"], expected))
+    frozen = str(settings.get("frozen_die", "")).split()
+    if len(frozen) == 2:
+        frozen_box = (0.0, 0.0, float(frozen[0]), float(frozen[1]))
+        report.check("outline_frozen", design["die"] == frozen_box,
+                     "die %s, frozen at RTL freeze %s" % (design["die"], frozen_box))
+    else:
+        report.check("outline_frozen", False, "the settings give no frozen outline (frozen_die)")
 
     # utilization
     if design["rows"]:

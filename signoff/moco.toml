@@ -21,6 +21,28 @@ built = "$results/views/moco_*_pins.txt"
 committed = "views/moco_frozen_sha256.txt"
 built = "$results/views/moco_frozen_sha256.txt"
 
+# Release 1.1 aims of the specification (section "Release 1.1: power
+# recovery and cell-count reduction"), as goals of the frozen layout
+[[goal]]
+figure = "synth_cells"             # synthesized cells
+max = 42000
+
+[[goal]]
+figure = "placed_cells"            # routed standard cells
+max = 50000
+
+[[goal]]
+figure = "power_mw"                # at the workload, typical corner, same activity source as release 1.0
+max = 34.1
+
+[[goal]]
+figure = "clock_latency_ns"        # clk mean insertion delay, slow corner
+max = 2.5
+
+[[goal]]
+figure = "clock_skew_ns"           # register skew, slow corner
+max = 0.25
+
 [[mode]]
 name = "func"
 sdc = ["constraints/moco_func.sdc"]

@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Counts the buffers and delay cells that the flow put into a routed netlist,
+by the reason each stands for, and writes the table of the run records
+(runs/repair-reasons.rst) for the netlists given.
+
+laypnr names each cell it inserts after the step that made it. The reasons:
+
+- fanout: cells named fanout<n>, and cells named rebuffer<n> (timing-driven
+  placement and setup repair) in a tree of repeaters whose root net, the
+  tree taken away, reaches more than the kit's 8 pins, so that the limit
+  needs the tree;
+- slew: load_slew<n>; capacitance: max_cap<n>; wire length: wire<n>,
+  split<n>, max_length<n>;
+- setup: rebuffer<n> in trees whose root reaches 8 pins or fewer, which no
+  electrical limit needs;
+- hold: hold<n>;
+- crosstalk: the cells of the router's noise cures, which the flow's log
+  counts by net (RSZ-9970, RSZ-9972) and names like the other repairs; the
+  table gives the nets that the log names, since the cells cannot be told
+  apart by name;
+- ports: input<n>, output<n>, scan_out_buffer_<n>.
+
+The clock tree's cells and the tie cells are counted in the size account.
+
+Usage: repair_reasons.py --netlist NAME=FINAL.v [--log NAME=STAGE.log ...]
+       --lib CELLS.lib [--lib MACRO.lib ...] --run "TEXT" -o OUT.rst
+"""
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import size_account  # noqa: E402
+
+FANOUT_LIMIT = 8
+REPEATER = re.compile(r"sg13g2_(buf|inv)_")
+NAMED = [
+    ("fanout", re.compile(r"^fanout\d+$")),
+    ("slew", re.compile(r"^load_slew\d+$")),
+    ("capacitance", re.compile(r"^max_cap\d+$")),
+    ("wire length", re.compile(r"^(wire|split|max_length)\d+$")),
+    ("hold", re.compile(r"^hold\d+$")),
+    ("ports", re.compile(r"^(input|output)\d+$|^scan_out_buffer_\d+$")),
+]
+REBUFFER = re.compile(r"^rebuffer\d+$")
+REPAIR = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|wire|split|max_length)\d+$")
+REASONS = ["fanout", "slew", "capacitance", "wire length", "setup", "hold", "crosstalk", "ports"]
+
+
+def reasons(netlist):
+    counts = collections.Counter()
+    # repair repeaters: the input net of each, to walk up to the tree's root
+    repeater_in = {}
+    for cell, name, pins in netlist.instances:
+        if REPEATER.match(cell) and REPAIR.match(name):
+            nets = [n for ns in netlist.in_nets[name].values() for n in ns]
+            repeater_in[name] = nets[0]
+
+    def root(net):
+        seen = 0
+        while netlist.driver.get(net) in repeater_in and seen < 1000:
+            net = repeater_in[netlist.driver[net]]
+            seen += 1
+        return net
+
+    # pins that a root reaches through its tree of repair repeaters
+    reach = collections.Counter()
+    for cell, name, pins in netlist.instances:
+        if name in repeater_in:
+            continue
+        for nets in netlist.in_nets[name].values():
+            for net in nets:
+                reach[root(net)] += 1
+    for cell, name, pins in netlist.instances:
+        if not re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+            continue
+        for label, pattern in NAMED:
+            if pattern.match(name):
+                counts[label] += 1
+                break
+        else:
+            if REBUFFER.match(name):
+                counts["fanout" if reach[root(repeater_in[name])] > FANOUT_LIMIT else "setup"] += 1
+    return counts
+
+
+def crosstalk_nets(log):
+    nets = 0
+    for line in open(log):
+        m = re.search(r"RSZ-997[02]\] Found (\d+) net", line)
+        if m:
+            nets += int(m.group(1))
+    return nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--netlist", action="append", required=True, help="NAME=FINAL.v")
+    parser.add_argument("--log", action="append", default=[], help="NAME=LOG of a repair step, for the crosstalk cures")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--run", required=True)
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+    outputs = size_account.liberty_outputs(args.lib)
+    names, columns = [], []
+    for item in args.netlist:
+        name, path = item.split("=", 1)
+        counts = reasons(size_account.Netlist(path, outputs))
+        logs = [p.split("=", 1)[1] for p in args.log if p.split("=", 1)[0] == name]
+        counts["crosstalk"] = sum(crosstalk_nets(p) for p in logs)
+        names.append(name)
+        columns.append(counts)
+    rows = []
+    for reason in REASONS:
+        label = reason if reason != "crosstalk" else "crosstalk (nets cured, from the logs)"
+        rows.append([label] + [size_account.fmt(c[reason]) for c in columns])
+    rows.append(["all but crosstalk"] + [size_account.fmt(sum(c[r] for r in REASONS if r != "crosstalk")) for c in columns])
+    out = ["Repair cells by reason\n======================\n",
+           "Generated by ``runs/repair_reasons.py`` from the routed netlists of %s.\n"
+           "The reasons and how each cell is assigned are in the script's header.\n" % args.run]
+    out.append(size_account.table("Buffers and delay cells of the repairs", ["reason"] + names, rows))
+    open(args.output, "w").write("\n".join(out))
+
+
+if __name__ == "__main__":
+    main()
