@@ -106,7 +106,7 @@ place: scan
 	  || { tail -n 20 $(RESULTS_DIR)/3_3_detail_place.log; exit 1; })
 
 cts: place
-	$(call unless_unchanged,$(RESULTS_DIR)/4_2_cts_repair.stamp,$(RESULTS_DIR)/3_3_detail_place.odb flow/clock_tree.tcl $(FLOW_FILES),\
+	$(call unless_unchanged,$(RESULTS_DIR)/4_2_cts_repair.stamp,$(RESULTS_DIR)/3_3_detail_place.odb flow/clock_tree.tcl flow/sram_feeds.tcl $(FLOW_FILES),\
 	  $(SETTINGS),$(RESULTS_DIR)/4_2_cts_repair.odb,\
 	  $(PNR) flow/clock_tree.tcl > $(RESULTS_DIR)/4_cts.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/4_cts.log; exit 1; })
@@ -124,7 +124,7 @@ route: global-route
 	  || { tail -n 20 $(RESULTS_DIR)/5_2_route.log; exit 1; })
 
 final: route
-	$(call unless_unchanged,$(RESULTS_DIR)/6_final.stamp,$(RESULTS_DIR)/5_2_route.odb flow/final.tcl $(FLOW_FILES),\
+	$(call unless_unchanged,$(RESULTS_DIR)/6_final.stamp,$(RESULTS_DIR)/5_2_route.odb flow/final.tcl flow/clock_figures.tcl $(FLOW_FILES),\
 	  $(SETTINGS),$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,\
 	  $(PNR) flow/final.tcl > $(RESULTS_DIR)/6_final.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/6_final.log; exit 1; })
@@ -250,7 +250,8 @@ ci-flow: scan
 # clock trees against the plan, on the final stage's figures
 check-clock: final
 	python3 scripts/check_clock.py --figures $(RESULTS_DIR)/6_clock.txt --settings flow/settings.tcl \
-	  --netlist $(RESULTS_DIR)/6_final.v $(addprefix --lib ,$(SLOW_LIB) $(SLOW_MACRO_LIBS))
+	  --netlist $(RESULTS_DIR)/6_final.v $(addprefix --lib ,$(SLOW_LIB) $(SLOW_MACRO_LIBS)) \
+	  --pending signoff/pending --name moco
 
 # The check must fail on the planted clock faults and name both.
 check-clock-fails:

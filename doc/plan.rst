@@ -690,6 +690,132 @@ into these parts:
 The plan's size is corrected to these figures, and the outline follows the
 measured area.
 
+Release 1.1
+-----------
+
+Release 1.1 takes out cells and power that the layout, rather than the
+function, put into release 1.0, with the RTL at the freeze and the testbench
+unchanged. The aims, all at the slow corner unless stated, are: at most
+42,000 synthesized cells; at most 50,000 routed standard cells; power at the
+workload at most 34.1 mW (15% below 40.15 mW; typical corner, the same
+activity source); a ``clk`` mean insertion delay of at most 2.5 ns over at
+most 25 levels from the pin to a register, with no drive-1 buffer or
+inverter above the leaf level; and a register skew of at most 0.25 ns. Every
+target and limit of release 1.0 holds at both layouts. The sign-off measures
+the first, second and the last three as goals; the clock check holds the
+levels and drive strengths. An aim that three different, well-founded
+attempts miss is listed as pending with its best figure and cause.
+
+Outline and utilization. The outline is fixed at RTL freeze (design review,
+RV-1): the die (2,870 x 1,910 um), the pin positions, the keep-out and the
+macro places stay as in release 1.0, and the neighbours' pin orders do not
+change. The placed design fills 54.0% of the core (release 1.0: 55.0%); the
+floorplan check's band is set from this figure, three points either way.
+
+Clock gating by synthesis. The kit has no flip-flop with an enable, so each
+enable register holds its value through a multiplexer, about 16.3 um2 a bit
+(``a22oi_1`` and ``inv_1``). Synthesis infers ``sg13g2_slgcp_1`` gates
+instead for enables of at least 3 bits, at most 8 bits a gate:
+
+- area: the gate (30.8 um2) pays for itself from 30.8 / 16.3 = 1.9 bits, so
+  from 2 bits;
+- power, typical corner, from the kit's Liberty: a flop's clock pin takes
+  about 0.026 pJ a cycle (0.011 pJ of internal energy an edge and 2.9 fF),
+  the gate's clock pin 0.023 pJ a cycle (0.0077 pJ an edge and 5.0 fF), and
+  its output 0.015 pJ in each cycle that it opens. Open in half the cycles,
+  a gate over n bits saves 0.013 n - 0.030 pJ a cycle, which is positive from
+  n = 2.3, so from 3 bits;
+- at most 8 bits, the kit's fanout limit, so that a gate never needs a tree
+  of its own in synthesis.
+
+Synthesis reads its own constraints file: gatesyn leaves an enable on its
+multiplexer if the registers behind it or those that compute it have an
+asynchronous reset on a path under a timing exception or under case
+analysis, which the sign-off's reset bounds and the held ``test_mode`` are.
+There, ``test_mode`` is a timed input, the resets are timed inputs with a
+zero budget (tighter than the sign-off's bound) and the two clocks are
+asynchronous groups. The inferred gates' ``SCE`` pins are joined to
+``scan_en`` with the scan swap, so that every flop shifts and the capture
+clock is still gated by the function. Synthesis infers 531 gates over 3,989
+bits; 107 bits in small sets and 5 with a late enable keep their
+multiplexers. The equivalence proof reads the synthesis hints, with the
+gates proved as the enables that they replace.
+
+Clock gates in the tree. The kit's only gate is of drive 1 (design review,
+RV-3), too weak for the sign-off's 150 ps clock edge behind eight flops and
+their wire. Every gate, inferred or instantiated, drives at most 8
+``sg13g2_buf_4`` buffers, and each buffer stands at the middle of at most 8
+of the gate's flops that lie within 150 um (half-perimeter of their box). A
+gate with more groups than that is copied, each copy taking the same clock,
+enable and scan enable: the RTL's 18 gates become 88 (the binning pair-sum
+line's gate alone serves 2,304 flops). The gates and their buffers are the
+leaves of the taps' trees.
+
+Tie cells. Every flop has a reset pin, and the 10,288 flops without a reset
+tie it high; the SRAMs' unused and test pins are tied too. The floorplan
+gives each load its own tie cell, so that global placement sees no net of
+thousands of loads, and on the first placement the ties are merged again: at
+most 8 loads a tie (the kit's fanout limit), a wire of at most half the tie
+net's capacitance, and at most 140 um of wire. A tied net holds its value
+only through the tie cell, so a neighbour that switches couples onto it about
+the share of its capacitance that lies beside that neighbour; with at most
+half the wire's capacitance beside switching nets and the wire at most half
+the net's, a glitch stays within a quarter of the supply, below the inputs'
+threshold. Eight loads of 2.9 fF give 23 fF of pins, and as much wire is
+134 um, hence 140 um. laypnr's own rule for what a tie can hold binds before
+these: the ties come to 3,528 against release 1.0's 3,531, and to 3,366 with
+no limit of wire at all.
+
+Repairs. Each repair cell is counted by its reason (slew, capacitance,
+fanout, wire length, setup, hold, crosstalk) at release 1.0 and 1.1 in the
+run records. The router's cures of nets that switching neighbours could
+throw (resets, SRAM inputs, wires over the SRAMs) answer no limit of the
+specification and are off; release 1.0 cured 69 nets so. The fanout limit of
+8 alone asks for at least 4,571 repeaters on the placed netlist, 1,600 of
+them on ``scan_en``, which reaches all 11,201 scan and gate enables.
+
+Clock trunk. ``clk`` enters at the middle of the west edge. A trunk of
+``sg13g2_buf_16`` runs from a root beside the pin to the die's centre along
+the 40 um blank strip at mid-height, and from there as an H of equal lengths:
+an arm to the middle of each half of the die along the strip, a branch from
+each arm to the middle of each row of regions (in the warp and correlator
+channels), and halves of the row's columns down to one tap at the middle of
+each of 16 regions, 8 columns of 359 um by 2 rows of 955 um. The strip
+between the macros of each column is walled off from both channels by the
+macros, so it has a tap of its own, as many cells from the pin as the
+others. The trunk is 56 cells, 6 from the pin to every tap, on Metal4 and
+Metal5 at double spacing, and held from the repairs; the kit update's ban of
+drive 16 resizes them in place to drive 8. Each register and gate joins the
+tap of its region, and the tree builder builds each tap's tree of
+``sg13g2_buf_2`` to ``buf_8``, at most 6 sinks a leaf buffer, with a slew aim
+of 0.25 ns. The tree builder balances each tap's tree alone, so the taps
+whose registers arrive early on the mean get ``sg13g2_buf_8`` cells in front
+of their tap cell (one adds about 0.1 ns), up to the latest tap's mean.
+
+SRAM clock lead. Each SRAM clock pin has a ``sg13g2_buf_8`` of its own beside
+it, fed from a net of the tree below a tap whose arrival gives that SRAM a
+lead of 0.95 to 1.10 ns at the slow corner over the registers that drive its
+``A_DIN`` and ``A_ADDR`` (design review, RV-2). The feeds aim at 1.06 ns,
+near the top of the window: release 1.0's leads of 1.03 to 1.07 ns (taken
+the same way) left +0.12 ns of hold at the fast corner into its worst SRAM
+input, and a lead of 0.96 ns left +0.07 ns on the first release 1.1 layout.
+The extracted leads of the routed layout come out 0.01 to 0.12 ns below the
+placement estimates at the clock-tree stage, so the feeds aim 0.04 ns higher
+there. The kit update moves the leads by up to 0.09 ns either way, so the
+ECO feeds again, from another net of the same tree, any SRAM whose lead the
+update takes out of the window; no cell moves for it.
+
+Placement. The congestion map of the first release 1.1 layout (global
+routing after the tree) had 36 congested cells of the routing grid, 27 of
+them where the warp channel meets the middle column, against release 1.0's
+139 (65 on the strip and 63 in the warp channel of the west column); the
+router finished without violations. A placement density of 0.50 in place of
+0.55 cut them to 3, and a padding of one site on each side of every cell to
+4, but both spread the registers and lengthened the clock trees (mean
+insertion 3.52 and 3.27 ns against 2.77 ns, up to 31 and 28 levels, and
+1,250 to 1,750 more cells). The density stays at 0.55 without padding; the
+area given back lies in the channels as free rows.
+
 Unit interfaces
 ---------------
 

@@ -47,7 +47,7 @@ kit-update-fails:
 # The ECO reads the updated Liberty and wire estimates through the variables
 # that flow/setup.tcl reads.
 eco: kit-update final
-	$(call unless_unchanged,$(ECO_DIR)/eco.stamp,$(RESULTS_DIR)/6_final.odb flow/eco.tcl $(FLOW_FILES) $(UPDATED_KIT_FILES),\
+	$(call unless_unchanged,$(ECO_DIR)/eco.stamp,$(RESULTS_DIR)/6_final.odb flow/eco.tcl flow/sram_feeds.tcl flow/clock_figures.tcl $(FLOW_FILES) $(UPDATED_KIT_FILES),\
 	  $(SETTINGS) $(BANNED_CELLS) $(MOVED_PCT_LIMIT),$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v,\
 	  mkdir -p $(ECO_DIR) && \
 	  PLATFORM_DIR=$(KIT_UPDATE_DIR) SLOW_LIB=$(UPDATED_SLOW_LIB) FAST_LIB=$(UPDATED_FAST_LIB) \
@@ -75,7 +75,7 @@ eco-signoff: eco-gds eco-views eco-manifest
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim || status=1; \
 	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(ECO_DIR)/6_final.def || status=1; \
-	python3 scripts/check_clock.py --figures $(ECO_DIR)/6_clock.txt --settings flow/settings.tcl || status=1; \
+	$(MAKE) --no-print-directory eco-check-clock || status=1; \
 	wait $$antenna || status=1; cat $(ECO_DIR)/antenna_strict.txt; \
 	exit $$status
 
@@ -85,7 +85,9 @@ eco-antenna-strict: eco-gds
 
 # clock trees of the ECO against the plan
 eco-check-clock: eco
-	python3 scripts/check_clock.py --figures $(ECO_DIR)/6_clock.txt --settings flow/settings.tcl
+	python3 scripts/check_clock.py --figures $(ECO_DIR)/6_clock.txt --settings flow/settings.tcl \
+	  --netlist $(ECO_DIR)/6_final.v $(addprefix --lib ,$(UPDATED_SLOW_LIB) $(SLOW_MACRO_LIBS)) \
+	  --pending signoff/pending --name moco_eco
 
 # hand-off views of the ECO layout, on the updated kit
 eco-views: eco

@@ -467,82 +467,9 @@ puts [format "clk register latency at the slow corner: %.3f ns" $register_latenc
 # Each SRAM's clock pin gets a buffer of its own beside it, fed from the tree
 # net whose arrival gives that SRAM its lead over the registers that drive
 # its A_DIN and A_ADDR pins: the lead is measured against those registers, so
-# that hold into the SRAM keeps its margin. The stub to the buffer adds its
-# own delay, so the best of the nearest few candidates is kept.
-proc arrival_at {pin_name} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
-  if {[regexp {\(clk \^\) r -?[0-9][0-9.eE+-]*:(-?[0-9][0-9.eE+-]*)} $text -> late]} {
-    return $late
-  }
-  error "no rising arrival of clk at $pin_name"
-}
-
-set tree_drivers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regexp {^sg13g2_(buf|inv)_} [$master getName] -> kind]} continue
-  set output_name [dict get {buf X inv Y} $kind]
-  set output [$inst findITerm $output_name]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  # a driver behind an odd number of inverters has no rising arrival
-  if {[catch {arrival_at "[$inst getName]/$output_name"} arrival]} continue
-  lassign [$output getAvgXY] found x y
-  lappend tree_drivers [list $net $x $y $arrival]
-}
-
-
-# mean clock arrival of the registers that drive an SRAM's data and address
-proc launch_latency {sram} {
-  set pins [concat [get_pins -quiet "$sram/A_DIN*"] [get_pins -quiet "$sram/A_ADDR*"]]
-  if {![llength $pins]} {
-    error "$sram has no A_DIN or A_ADDR pins"
-  }
-  set sum 0.0
-  set count 0
-  foreach cell [get_fanin -to $pins -startpoints_only -only_cells] {
-    if {[get_full_name $cell] eq ""} continue
-    set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
-    if {![llength $clock_pin]} continue
-    set sum [expr {$sum + [arrival_at [get_full_name $clock_pin]]}]
-    incr count
-  }
-  if {!$count} {
-    error "no register drives the data or address of $sram"
-  }
-  return [expr {$sum / $count}]
-}
-
-# Tree nets by cost for a given arrival, near a point: a picosecond off the
-# arrival counts as five microns of stub.
-proc feed_candidates {target count x0 y0} {
-  global tree_drivers dbu
-  set ranked {}
-  foreach candidate $tree_drivers {
-    lassign $candidate net x y arrival
-    # a net that already has the kit's most loads, 8, takes no feed
-    if {[llength [$net getITerms]] - 1 >= 8} continue
-    set cost [expr {5000.0 * abs($arrival - $target) + (abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    lappend ranked [list $cost $net $arrival]
-  }
-  lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]
-}
-proc feed_buffer {buffer net} {
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    set old [$input getNet]
-    set held [$old isDoNotTouch]
-    $old setDoNotTouch 0
-    $input disconnect
-    $old setDoNotTouch $held
-  }
-  # a trunk net is held from repairs, and takes the buffer all the same
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  $input connect $net
-  $net setDoNotTouch $held
-  estimate_parasitics -placement
-}
+# that hold into the SRAM keeps its margin (flow/sram_feeds.tcl).
+source flow/sram_feeds.tcl
+collect_tree_drivers
 
 set sram_buffers {}
 foreach pin $sram_clock_pins {
@@ -562,28 +489,14 @@ foreach pin $sram_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
-set lead_table {}
 foreach pin $sram_clock_pins buffer $sram_buffers {
   set sram [[$pin getInst] getName]
-  set launch [launch_latency $sram]
-  set target [expr {$launch - $sram_clock_lead - $sram_lead_estimate_bias}]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  foreach candidate [feed_candidates [expr {$target - $sram_buffer_estimate}] $sram_feed_trials $x $y] {
-    lassign $candidate cost net arrival
-    feed_buffer $buffer $net
-    set miss [expr {[arrival_at $sram/A_CLK] - $target}]
-    if {$best eq "" || abs($miss) < $best_miss} {
-      set best $net
-      set best_miss [expr {abs($miss)}]
-    }
-  }
-  feed_buffer $buffer $best
-  set latency [arrival_at $sram/A_CLK]
-  puts [format "%s/A_CLK: latency %.3f ns, its registers %.3f ns, lead %.3f ns on placement estimates, fed from %s" \
-    $sram $latency $launch [expr {$launch - $latency}] [$best getName]]
-  if {$best_miss > $sram_lead_window} {
-    error [format "the clock lead of %s misses its aim by %.3f ns" $sram $best_miss]
+  lassign [tune_sram_feed $pin $buffer] lead best
+  puts [format "%s/A_CLK: lead %.3f ns on placement estimates, fed from %s" $sram $lead [$best getName]]
+  if {![sram_lead_expected_ok $lead]} {
+    lassign $sram_lead_window low high
+    error [format "the clock lead of %s, %.3f ns less the estimate's %.3f ns, is outside %.2f to %.2f ns" \
+      $sram $lead $sram_lead_estimate_bias $low $high]
   }
 }
 report_clock_latency -clock clk > $::env(RESULTS_DIR)/4_1_latency.txt

@@ -109,6 +109,35 @@ repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
+# SRAM clock leads on the updated kit
+# An SRAM whose lead the update takes out of the window (on the placement
+# estimates, less their excess over extraction) is fed again from another
+# net of its tree, with the same aim as the clock-tree stage; no cell moves,
+# and the nets whose pins change are routed again below.
+source flow/sram_feeds.tcl
+estimate_parasitics -placement
+collect_tree_drivers
+set sram_refed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set sram [$inst getName]
+  set buffer [$block findInst "${sram}_clock_buffer"]
+  if {$buffer eq "NULL"} {
+    error "$sram has no clock buffer"
+  }
+  set lead [expr {[launch_latency $sram] - [arrival_at $sram/A_CLK]}]
+  if {[sram_lead_expected_ok $lead]} continue
+  set old_feed [[[$buffer findITerm A] getNet] getName]
+  lassign [tune_sram_feed [$inst findITerm A_CLK] $buffer] new_lead feed
+  puts [format "SRAM %s fed again: lead %.3f ns from %s, now %.3f ns from %s on the estimates" \
+    $sram $lead $old_feed $new_lead [$feed getName]]
+  if {![sram_lead_expected_ok $new_lead]} {
+    error "no tree net gives $sram a lead in the window"
+  }
+  incr sram_refed
+}
+puts "eco: srams_fed_again $sram_refed"
+
 # placement of new and resized cells
 # Cells that kept their master are locked, so that legalization moves only
 # the new ones and those that repair made larger.
@@ -291,29 +320,8 @@ report_design_area > $eco_dir/6_area.txt
 report_cell_usage -verbose > $eco_dir/6_cells.txt
 
 # clock figures at the slow corner, for the clock check
-source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
-set clock_figures [open $eco_dir/6_clock.txt w]
-foreach clock {clk rec_clk} {
-  set registers {}
-  set srams {}
-  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      dict set srams [get_full_name $pin] $latency
-    } else {
-      lappend registers $latency
-    }
-  }
-  set registers [lsort -real $registers]
-  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-  puts $clock_figures [format "%s registers %d" $clock [llength $registers]]
-  puts $clock_figures [format "%s latency_min_ns %.4f" $clock [lindex $registers 0]]
-  puts $clock_figures [format "%s latency_mean_ns %.4f" $clock $mean]
-  puts $clock_figures [format "%s latency_max_ns %.4f" $clock [lindex $registers end]]
-  dict for {pin latency} $srams {
-    puts $clock_figures [format "%s sram_lead_ns %.4f %s" $clock [expr {$mean - $latency}] $pin]
-  }
-}
-close $clock_figures
+source flow/clock_figures.tcl
+write_clock_figures $eco_dir/6_clock.txt
 
 if {$banned_after > 0} {
   error "$banned_after banned instances left"

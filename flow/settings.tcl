@@ -105,11 +105,14 @@ set clock_gate_buffer sg13g2_buf_4
 set clock_buffer_distance 150.0
 set clock_max_skew 0.2
 # SRAM clock lead at the slow corner, against the registers that drive each
-# SRAM's A_DIN and A_ADDR: the middle of the specification's window of 0.95
-# to 1.10 ns, and how far an SRAM may miss it; the candidates tried for each
-# SRAM's feed, and the delay of its buffer and stub, first guess (ns)
-set sram_clock_lead 1.025
-set sram_lead_window 0.075
+# SRAM's A_DIN and A_ADDR: the specification's window (ns), and the aim
+# inside it. The aim lies near the top: release 1.0's leads of 1.03 to
+# 1.07 ns gave +0.12 ns of hold at the fast corner into its worst SRAM
+# input, and a lead of 0.96 ns gave +0.07 ns on the first release 1.1 layout.
+# The candidates tried for each SRAM's feed, and the delay of its buffer and
+# stub, first guess (ns)
+set sram_lead_window {0.95 1.10}
+set sram_clock_lead 1.06
 set sram_feed_trials 12
 # The extracted leads of the routed layout come out lower than those of the
 # placement estimates at the clock-tree stage: by 0.05 to 0.12 ns on the first

@@ -20,9 +20,15 @@ CLK_LEVELS = 25
 
 
 def read_settings(path, names):
+    """Each named setting as a float, or a list of floats for a Tcl list."""
     script = "source {%s}\n" % path + "".join('puts "%s\\t$%s"\n' % (name, name) for name in names)
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
-    return {name: float(value) for name, value in (line.split("\t") for line in output.splitlines())}
+    values = {}
+    for line in output.splitlines():
+        name, value = line.split("\t")
+        words = value.split()
+        values[name] = float(words[0]) if len(words) == 1 else [float(word) for word in words]
+    return values
 
 
 def main():
@@ -30,9 +36,12 @@ def main():
     parser.add_argument("--figures", required=True, help="clock figures written by the final stage")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", help="final netlist, for the tree's levels and drive strengths")
+    parser.add_argument("--pending", help="the sign-off's pending list: a failing item with a row "
+                        "NAME:clock:ITEM there is reported OPEN and does not fail the check")
+    parser.add_argument("--name", default="moco", help="the configuration's name in the pending rows")
     parser.add_argument("--lib", action="append", default=[], help="Liberty of the cells and macros, with --netlist")
     args = parser.parse_args()
-    settings = read_settings(args.settings, ["sram_clock_lead", "sram_lead_window"])
+    settings = read_settings(args.settings, ["sram_lead_window"])
 
     figures = {}
     leads = {}
@@ -48,9 +57,21 @@ def main():
             sys.exit("check_clock: line %d of %s not understood: %s" % (number, args.figures, line.strip()))
 
     failed = False
+    pending = {}
+    if args.pending:
+        for line in open(args.pending):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+    open_items = []
 
     def check(name, passed, text):
         nonlocal failed
+        key = "%s:clock:%s" % (args.name, name)
+        if not passed and key in pending:
+            print("OPEN %s: %s (pending: %s)" % (name, text, pending[key]))
+            open_items.append(key)
+            return
         print("%s %s: %s" % ("PASS" if passed else "FAIL", name, text))
         failed |= not passed
 
@@ -70,16 +91,19 @@ def main():
             check("clk_latency", mean <= CLK_MEAN_LATENCY_NS,
                   "mean insertion delay %.3f ns against %.2f ns" % (mean, CLK_MEAN_LATENCY_NS))
 
-    aim = settings["sram_clock_lead"]
-    window = settings["sram_lead_window"]
+    low, high = settings["sram_lead_window"]
     check("sram_count", len(leads) == 8, "%d SRAM clock pins, 8 planned" % len(leads))
     for pin, lead in sorted(leads.items()):
-        check("sram_lead", abs(lead - aim) <= window + 1e-9,
-              "%s leads the registers that drive its data and address by %.3f ns, window %.3f to %.3f ns"
-              % (pin, lead, aim - window, aim + window))
+        check("sram_lead", low <= lead <= high,
+              "%s leads the registers that drive its data and address by %.3f ns, window %.2f to %.2f ns"
+              % (pin, lead, low, high))
 
     if args.netlist:
         tree_levels(args.netlist, args.lib, check)
+    stale = [key for key in pending if key.startswith("%s:clock:" % args.name) and key not in open_items]
+    for key in stale:
+        print("FAIL pending: %s is listed, but nothing fails under it" % key)
+        failed = True
     sys.exit(1 if failed else 0)
 
 
