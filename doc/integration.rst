@@ -4,11 +4,55 @@ Tramore-MOCO integration notes
 ``moco`` is handed to chip integration as a hard block of 2,870 x 1,910 um
 with its own clock trees, scan chains and power grid. It sits between the
 sensor interface on its west side and the trace extractor on its east side,
-and both neighbours abut it. These notes go with release 1.0 of the block
-(tag ``release-1.0``). The figures below come from the whole ``make
-signoff`` at commit aac6c66, the release's build, which gave SIGNOFF PASS
-for the frozen layout and the ECO, and equal those of the earlier full
-sign-offs at commits f29e048 and 3215c71.
+and both neighbours abut it. These notes go with release 1.0 of the block,
+commit 975ae89, and give what release 1.1 changes for the neighbours below;
+release 1.1 is not released yet. Release 1.0's figures come from the whole
+``make signoff`` at commit aac6c66, its build, which gave SIGNOFF PASS for
+the frozen layout and the ECO, and equal those of the earlier full
+sign-offs at commits f29e048 and 3215c71. To rebuild release 1.0, check out
+commit 975ae89 and run ``make signoff``.
+
+Release 1.1: what the neighbours see
+------------------------------------
+
+Release 1.1 keeps the outline (2,870 x 1,910 um), every pin's place and
+layer, the keep-out and the TopMetal1 supply straps of release 1.0: the pin
+orders in ``views/`` rebuild unchanged, and the abstract LEF has the same
+size, pins and layers; only its antenna figures at the pins change with the
+wiring inside. What changes, from the ``make signoff`` at commit 2cf1150:
+
+.. list-table:: Release 1.0 and 1.1 at the block's edge
+   :header-rows: 1
+
+   * - what
+     - release 1.0
+     - release 1.1
+   * - ``clk`` insertion delay from the pin to the registers, slow corner
+     - 3.27 to 3.54 ns (mean 3.39 ns in the clock check; 3.516 ns by the sign-off)
+     - 2.45 to 3.20 ns (mean 2.77 ns in the clock check; 2.893 ns by the sign-off)
+   * - ``rec_clk`` insertion delay, slow corner
+     - 0.72 to 0.73 ns
+     - 1.25 to 1.26 ns
+   * - power at the workload, typical corner
+     - 40.15 mW (clock network 13.06 mW)
+     - 24.27 mW (clock network 11.09 mW)
+   * - static drop, worst rail
+     - 0.081%
+     - 0.070%
+   * - Liberty timing models
+     - arcs with release 1.0's insertion delay
+     - rebuilt at the same three corners from the new layout, so every arc from and to a port that counts from a clock moves with the insertion delay above; a chip balanced to release 1.0's models is to be balanced again
+   * - abstract LEF size, pins and layers, pin orders, supply straps
+     - 
+     - unchanged
+   * - abstract LEF antenna figures at the pins
+     - 
+     - new figures from the new wiring; the chip's antenna check reads them
+
+The port budgets still count from the mean arrival of the block's own
+registers, so a neighbour that times its paths against the models needs no
+other change. The ECO layout of release 1.1 for the kit update changes the
+same figures in the same way.
 
 Views
 -----

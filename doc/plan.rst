@@ -636,23 +636,24 @@ sparse, because the channels' horizontal tracks carry the buses.
 Clock tree
 ----------
 
-There is one tree for ``clk`` and one for ``rec_clk``, both rooted at the
+There is one tree for ``clk`` and one for ``rec_clk``, both entering at the
 clock pins in the middle of the west edge, with the kit's fanout limit of 8
-on every net and buffers at most 151 um apart. The register tree of ``clk``
-is balanced over its 10,576 registers, clock gates included, and reaches
-them after about 3.4 ns at the slow corner.
+on every net. In release 1.0 the tree builder built the ``clk`` tree from the
+pin over its 10,576 registers, clock gates included (42 to 47 levels, 3.5 ns
+at the slow corner), and the eight SRAM clock pins hung on an early branch
+of their own, fed from the net whose arrival gave a lead of about 0.9 ns
+(window 0.75 to 1.05 ns) over the mean of all registers. Release 1.1 builds
+a designed trunk with taps by region, puts every clock gate behind buffers
+at its flops, and feeds each SRAM clock pin by itself for a lead of 0.95 to
+1.10 ns over its own registers; section "Release 1.1" gives the design and
+its derivation.
 
-The eight SRAM clock pins hang on an early branch that leads the registers
-by about 0.9 ns at the slow corner. The macros' input hold times are large
-(A_DIN 1.0 ns and A_ADDR 0.85 ns at the slow corner), and the lead clears
-hold at their inputs with few delay cells while it adds to the read margin.
-The branch is a small tree of its own, built over the eight pins from a root
-buffer at their middle. The root is fed from the net of the register tree
-whose arrival gives the lead, picked by arrival and distance. The stub to the
-root adds a delay that estimates foretell poorly, so the flow tries the
-twelve best candidates and keeps the one nearest the aim. It must land within
-0.15 ns of 0.9 ns, and the clock check holds the extracted leads to the same
-window.
+The macros' input hold times are large (A_DIN 1.0 ns and A_ADDR 0.85 ns at
+the slow corner), and the lead clears hold at their inputs with few delay
+cells while it adds to the read margin. The stub to an SRAM's clock buffer
+adds a delay that estimates foretell poorly, so the flow tries the twelve
+best candidate nets and keeps the one nearest the aim, and the clock check
+holds the extracted leads to the window.
 
 Sizing
 ------

@@ -126,7 +126,7 @@ def parse_netlist(path):
     text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
     instances = []
-    for m in re.finditer(r"^\s*((?:sg13g2|RM_IHPSG13)\w*)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;",
+    for m in re.finditer(r"^\s*((?:sg13g2|RM_IHPSG13)\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;",
                          text, re.M | re.S):
         cell, name, body = m.group(1), m.group(2).lstrip("\\"), m.group(3)
         pins = {}
@@ -141,6 +141,10 @@ def parse_netlist(path):
         instances.append((cell, name, pins))
     if not instances:
         sys.exit("%s: no instances" % path)
+    # every line that begins with a cell of the kit must have been read
+    starts = len(re.findall(r"^\s*(?:sg13g2|RM_IHPSG13)\w*\s", text, re.M))
+    if starts != len(instances):
+        sys.exit("%s: %d instances read of %d that begin a line" % (path, len(instances), starts))
     return instances
 
 

@@ -12,16 +12,88 @@ and the notes for chip integration in `doc/integration.rst`.
 
 ![routed layout](runs/moco_routed.png)
 
-## Status: Release 1.0
+## Status: release 1.1 in work; release 1.0 is commit 975ae89
 
-**Release 1.0** is tagged `release-1.0`. Its figures come from one `make
+**Release 1.0** is commit 975ae89. To rebuild it: check out that commit and
+run `make signoff` from an empty build folder (2 hours 53 minutes on this
+machine's 15 cores, at most 33.3 GB of memory, a build folder of 5.0 GB).
+Its figures come from the `make signoff` at commit aac6c66, which gave
+SIGNOFF PASS for the frozen layout and the ECO; they are tabulated under
+Release 1.0 below, and `runs/signoff.rst` holds that run's record.
+
+**Release 1.1** takes out cells and power that the layout, rather than the
+function, put into release 1.0, with the RTL and the testbench unchanged and
+the outline, pins, keep-out and macro places exactly as before (the pin
+orders in `views/` rebuild unchanged). It is not released yet: its design is
+complete at this commit, and the last whole sign-off of it, the `make
+signoff` at commit 2cf1150 in the working build, gave for the frozen layout
+`SIGNOFF FAIL moco` with 29 checks passed and only `goals` (three aims
+missed, below) and `record` (the recorded figures are release 1.0's) failing,
+and every project script passing but the clock check's two aims. That run
+was stopped in its ECO part, whose DRC with the kit's extra rules would not
+have ended within the session; the ECO was signed off by `signoff run
+signoff/moco_eco.toml --release` on the same build instead (DRC without the
+extra rules, as the command does for a release over 10,000 cells), see
+below. Still to do for the release: the three missed aims listed as pending
+are to be accepted or closed, the record renewed with `--record`, and one
+`make signoff` from an empty build folder with the locked files beside the
+checkout, then `signoff run --release` for both configurations.
+
+What changed, from the specification's section "Release 1.1":
+
+- Synthesis infers clock gates (`sg13g2_slgcp_1`) for enables of 3 bits or
+  more, at most 8 bits a gate: 531 gates over 3,989 bits replace the
+  load-enable multiplexers. Synthesis reads its own constraints
+  (`constraints/moco_synth.sdc`), without which no enable is gated; the
+  equivalence proof reads the synthesis hints.
+- Every clock gate drives `sg13g2_buf_4` buffers at its flops (1,373), the
+  RTL's 18 gates are copied into 88, and the inferred gates' `SCE` pins are
+  on `scan_en`.
+- A designed `clk` trunk of 56 `sg13g2_buf_16` cells on Metal4 and Metal5 at
+  double spacing, from the west pin to the die's centre and as an H to 16
+  taps by region and two on the blank strip, with the tree builder below
+  the taps and the early taps padded to the latest.
+- Each SRAM clock pin has a buffer of its own, fed for a lead of 0.95 to
+  1.10 ns over the registers that drive its data and address; the ECO feeds
+  again any SRAM that the kit update takes out of the window.
+- Tie cells shared at up to 8 loads and 140 um of wire; the router's
+  crosstalk cures, which no limit asks for, are off.
+- Repair cells counted by reason (`runs/repair-reasons.rst`).
+
+| figure | release 1.0 (aac6c66) | release 1.1 (2cf1150) | aim |
+|---|---|---|---|
+| synthesized cells (`synth_cells`) | 49,655 | 41,454 | at most 42,000: met |
+| routed standard cells (`placed_cells`) | 62,129 | 54,115 | at most 50,000: missed, pending |
+| power at the workload, typical corner (`power_mw`) | 40.15 mW | 24.27 mW | at most 34.1 mW: met |
+| clock network power | 13.06 mW | 11.09 mW | |
+| `clk` mean insertion delay, slow corner (`clock_latency_ns`) | 3.516 ns | 2.893 ns | at most 2.5 ns: missed, pending |
+| `clk` levels from the pin to a register | 42 to 47 | 13 to 23 | at most 25: met |
+| drive-1 buffers and inverters above the leaf level | 251 | 0 | 0: met |
+| register skew, slow corner (`clock_skew_ns`) | 0.253 ns | 0.786 ns | at most 0.25 ns: missed, pending |
+| SRAM clock lead on each SRAM's own registers | 1.033 to 1.072 ns | 1.016 to 1.092 ns | 0.95 to 1.10 ns: met |
+| worst hold into an SRAM input, fast corner | +0.124 ns | +0.119 ns | keep release 1.0's margin |
+| setup / hold WNS, function mode | +0.849 / +0.084 ns | +0.636 / +0.058 ns | >= 0 |
+| setup / hold WNS, shift mode | +1.286 / +0.085 ns | +1.668 / +0.058 ns | >= 0 |
+| static IR drop, worst rail | 0.081% | 0.070% | 3% |
+| placed utilization (floorplan check) | 55.0% | 54.0% | band 51% to 57%, set from release 1.1 |
+| die | 2,870 x 1,910 um | 2,870 x 1,910 um | unchanged |
+
+Release 1.1's figures are the sign-off's of the frozen layout at commit
+2cf1150, but for the levels, drive strengths and leads (the project's clock
+check) and the SRAM hold (`runs/clock_figures.tcl`, extracted wires). The
+whole comparison, frozen and ECO, is `runs/release-1.1.rst`; the runs that
+decided the design, failed ones too, are in `runs/release-1.1-runs.rst`.
+
+## Release 1.0
+
+Release 1.0's figures come from one `make
 signoff` at commit aac6c66, started from an empty build folder, which gave
 SIGNOFF PASS for the frozen layout (`moco`, 30 checks) and for the ECO
 after the late kit update (`moco_eco`, 31), with every project script
 passing on both layouts (the clone lay apart from the locked limits, so its
 `lock` check was N/A); `signoff run --release` then passed for both
 configurations on the same build, `lock` included (`runs/signoff.rst`). The
-commits from aac6c66 to the tag change only records and documents: `git diff --stat aac6c66 release-1.0` on `rtl/`,
+commits from aac6c66 to 975ae89 change only records and documents: `git diff --stat aac6c66 975ae89` on `rtl/`,
 `flow/`, `constraints/`, `tools/`, `scripts/`, `eco/`, `tb/`, `tests/`,
 `signoff/`, `design.json` and the `Makefile` is empty.
 
@@ -89,34 +161,29 @@ database, with its own sign-off configuration (`signoff/moco_eco.toml`), a
 `[frozen]` table and a goal on the cells moved, and the one `make signoff`
 over both layouts at commit f29e048, again at commit 3215c71 with the
 fingerprint and stricter antenna checks inside, and at commit aac6c66 for
-release 1.0, with the outline goal taken from the locked limits. The pending
-list (`signoff/pending`) is empty.
+release 1.0, with the outline goal taken from the locked limits. For release
+1.1, the pending list (`signoff/pending`) holds the three missed aims with
+their best figures, causes and attempts, the clock check's two items of the
+same aims on both layouts, and the record, which the release sign-off renews.
 
 Open, and weaknesses found:
 
-- The block comes out at about twice the planned cell count: 62,129
-  standard cells routed against about 31,000, at 13 lanes, the fewest cells
-  of the range 12 to 24. Synthesis gives 49,655: the warp 21,333 against the
-  6,500 planned (its gather's 2,872 registers and wide tap multiplexers),
-  binning 6,076 against 2,500, the peak unit and the record path about
-  1,800 each over their share; inside these, 9,266 gates are load-enable
-  multiplexers on 4,670 of the 10,644 registers, as the kit has no enable
-  flip-flop. The flow adds 12,474 net against the 4,000 to 6,000 planned:
-  8,831 repair buffers, 3,531 tie cells, 3,382 clock-tree cells, 499 hold
-  buffers and 132 port buffers, less 3,901 synthesized cells that repair
-  removed. The account by class and unit is in `runs/size-account.rst` and
-  the specification's Sizing section; the plan's size was corrected and the
-  outline follows the measured area.
-- The clock tree of `clk` is deep: 42 to 47 levels from the pin to a
-  register, a chain of 13 inverters before the first branch, a trunk of 726
-  cells of which 74% drive one pin, and 251 drive-1 buffers and inverters.
-  The insertion delay is 3.5 ns at the slow corner, and two distant leaves
-  share only 16 of about 43 cells, so on the worst setup path the part not
-  shared costs an estimated 0.24 ns of derate against 0.11 ns of pessimism
-  credit. The layout is frozen, so the tree stays; `runs/clock-tree.rst`
-  records it and what would be tried next (no 150 um repeater bound, only
-  drive-4 to drive-16 cells in the trunk, a non-default rule on Metal4 and
-  Metal5, regional clustering).
+- Release 1.1 misses three aims (pending): 54,115 routed standard cells
+  against 50,000 (the fanout limit of 8 alone needs at least 4,571
+  repeaters, 1,600 of them on `scan_en`; 3,528 tie cells under laypnr's own
+  rule; 1,373 buffers behind the clock gates for the 150 ps clock edge), a
+  `clk` mean insertion delay of 2.893 ns against 2.5 ns and a register skew
+  of 0.786 ns against 0.25 ns. The tree builder balances each tap's tree
+  alone and pads it to its slowest clock-gate branch; the taps' means agree
+  within 0.09 ns after padding, and the skew lies inside the taps' trees.
+  Release 1.0's skew (0.253 ns) is lower than release 1.1's. The attempts
+  are in `runs/release-1.1-runs.rst`.
+- The block is still about 1.75 times the planned 31,000 cells; the account
+  by class and unit is `runs/size-account.rst` (release 1.1) and the
+  specification's Sizing section (release 1.0).
+- Hold into the SRAMs: the worst SRAM input keeps +0.119 ns at the fast
+  corner against release 1.0's +0.124 ns; the hold cells rose from 499 to
+  877 with the larger skew.
 - The mutant bar over all modules is met exactly (26 of 30), so a lost catch
   would fail it; the survivors and why no run can show them are in
   `doc/verification.rst`.
@@ -124,7 +191,7 @@ Open, and weaknesses found:
   when the other checks of a sign-off or a second build run beside them
   (44 s in the ECO sign-off at aac6c66, none noted in its frozen one),
   against the 40 s aim.
-- The sign-off's RTL check is not a full proof: 486 of 34,286 compare points
+- The sign-off's RTL check is not a full proof: 489 of 34,286 compare points (486 in release 1.0)
   (correlator lane products) rest on 20,000 random cycles. The sign-off's
   equivalence check of the netlists passed, and in CI the equivalence check
   (`make equivalence-only`, tools/) proves the stitched placed netlist equal
