@@ -691,6 +691,15 @@ into these parts:
 The plan's size is corrected to these figures, and the outline follows the
 measured area.
 
+Release 1.1 synthesizes to 41,454 standard cells and routes at 54,115
+(section "Release 1.1"; the size account of the run records counts both by
+class and unit). Clock gates take the place of most load-enable
+multiplexers (531 inferred gates over 3,989 bits), so the other logic falls
+from 29,164 to 24,517 cells; the flow adds 12,661 net, among them 3,528 tie
+cells, 1,373 buffers behind the clock gates, 1,156 cells of the clock
+trunk, the taps' trees and the SRAM feeds, 877 hold cells and the repair buffers that the
+fanout limit of 8 asks for.
+
 Release 1.1
 -----------
 

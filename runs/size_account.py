@@ -39,7 +39,7 @@ CLASSES = [
 FLOP = re.compile(r"sg13g2_s?df")
 # flow-added cells by instance name
 ORIGINS = [
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|sram_clock|clk_trunk_|clk_tap_)|_buffer\d+$|\.mem_clock_buffer$")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|sram_clock|clk_trunk_|clk_tap_)|.*_buffer\d+$|.*\.mem_clock_buffer$")),
     ("clock gate copies", re.compile(r".*_copy\d+$")),
     ("hold repair", re.compile(r"^hold\d")),
     ("port buffers", re.compile(r"^(input|output)\d|^scan_out_buffer")),

@@ -37,7 +37,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", help="final netlist, for the tree's levels and drive strengths")
     parser.add_argument("--pending", help="the sign-off's pending list: a failing item with a row "
-                        "NAME:clock:ITEM there is reported OPEN and does not fail the check")
+                        "check_clock:NAME:ITEM there is reported OPEN and does not fail the check")
     parser.add_argument("--name", default="moco", help="the configuration's name in the pending rows")
     parser.add_argument("--lib", action="append", default=[], help="Liberty of the cells and macros, with --netlist")
     args = parser.parse_args()
@@ -67,7 +67,7 @@ def main():
 
     def check(name, passed, text):
         nonlocal failed
-        key = "%s:clock:%s" % (args.name, name)
+        key = "check_clock:%s:%s" % (args.name, name)
         if not passed and key in pending:
             print("OPEN %s: %s (pending: %s)" % (name, text, pending[key]))
             open_items.append(key)
@@ -100,7 +100,7 @@ def main():
 
     if args.netlist:
         tree_levels(args.netlist, args.lib, check)
-    stale = [key for key in pending if key.startswith("%s:clock:" % args.name) and key not in open_items]
+    stale = [key for key in pending if key.startswith("check_clock:%s:" % args.name) and key not in open_items]
     for key in stale:
         print("FAIL pending: %s is listed, but nothing fails under it" % key)
         failed = True

@@ -75,7 +75,7 @@ What changed, from the specification's section "Release 1.1":
 | setup / hold WNS, function mode | +0.849 / +0.084 ns | +0.636 / +0.058 ns | >= 0 |
 | setup / hold WNS, shift mode | +1.286 / +0.085 ns | +1.668 / +0.058 ns | >= 0 |
 | static IR drop, worst rail | 0.081% | 0.070% | 3% |
-| placed utilization (floorplan check) | 55.0% | 54.0% | band 51% to 57%, set from release 1.1 |
+| utilization, placed / routed (floorplan check) | 55.0% / 56.0% | 54.0% / 55.0% | band 51% to 57%, set from release 1.1 |
 | die | 2,870 x 1,910 um | 2,870 x 1,910 um | unchanged |
 
 Release 1.1's figures are the sign-off's of the frozen layout at commit
