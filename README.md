@@ -78,6 +78,10 @@ What changed, from the specification's section "Release 1.1":
 | utilization, placed / routed (floorplan check) | 55.0% / 56.0% | 54.0% / 55.0% | band 51% to 57%, set from release 1.1 |
 | die | 2,870 x 1,910 um | 2,870 x 1,910 um | unchanged |
 
+CI (`.ci/run`) from a fresh clone with an empty HOME passed at commit
+c4d531e in 18 min 4 s, with a sign-off running beside it; the release 1.1
+synthesis at high effort takes 85 s of that.
+
 Release 1.1's figures are the sign-off's of the frozen layout at commit
 2cf1150, but for the levels, drive strengths and leads (the project's clock
 check) and the SRAM hold (`runs/clock_figures.tcl`, extracted wires). The
