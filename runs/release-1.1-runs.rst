@@ -204,6 +204,12 @@ Clock tree
      - 13 to 23
      - +0.384 / +0.060
      - all eight SRAM leads 0.964 to 1.058 ns
+   * - registers grouped by the cell that drives their clock pins, after the tap balance: a group more than 0.1 ns before the median gets ``buf_2`` cells in front of its driver, one more than 0.1 ns after it has its driver or gate fed one plain buffer higher (``runs/clock_trim_experiment.tcl``, three passes, on the flow of commit 77e1f52 in a separate build; not in release 1.1, whose sign-off had started)
+     - 54,169
+     - 2.77, 0.387
+     - 13 to 23
+     - +1.012 / +0.070
+     - on the tree stage's estimates the registers lay within 2.944 to 3.171 ns (0.227 ns) after 319 buffers and 35 lifts; extracted, 2.618 to 3.005 ns. The sign-off's clocks check on that build read clock_skew_ns 0.428 and clock_latency_ns 2.894 (release 1.1: 0.786, 2.893). SRAM leads 0.994 to 1.098 ns. The estimates misplace groups by up to about 0.08 ns, so a trim on extracted wires after routing is the next attempt at the 0.25 ns aim; the mean insertion stays where the taps put it
 
 SRAM clock lead
 ---------------
