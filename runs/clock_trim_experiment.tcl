@@ -1,8 +1,10 @@
 # Experiment, not part of the flow: trim of the register clock arrivals after
 # the tree and the tap balance. It was run by sourcing this file in
 # flow/clock_tree.tcl right after the line that prints "taps after balance",
-# on the flow of commit 77e1f52, and then make final; runs/release-1.1-runs.rst
-# (section "Clock tree") holds what it gave.
+# on the flow of commit 77e1f52, and then make final, with trim_lift_once 0
+# and 1; runs/clock_trim_routed_experiment.tcl sources it for its procedures
+# alone (trim_only_procs). runs/release-1.1-runs.rst, section "Clock tree",
+# holds what each run gave.
 #
 # Trim of the register clock arrivals after the tree and the tap balance
 # Groups the registers by the cell that drives their clock pins. A group whose
@@ -17,6 +19,11 @@ set clock_trim_window 0.1
 set clock_trim_step 0.1
 set clock_trim_fanout 8
 set clock_trim_passes 3
+# 0: a gate is lifted once for each buffer below it that lies late, which
+# gave the figures of the first run in the record; 1: once over all passes
+if {![info exists ::trim_lift_once]} {
+  set ::trim_lift_once 0
+}
 
 proc trim_register_arrivals {} {
   set latency {}
@@ -92,6 +99,9 @@ proc trim_lift {inst} {
     if {![regexp {^sg13g2_buf_} $master] || [$parent isDoNotTouch] || [string match "clk_t*" [$parent getName]]} {
       return 0
     }
+    if {[info exists ::trim_lifted] && $::trim_lift_once && [dict exists $::trim_lifted $child]} {
+      return 0
+    }
     set upper [[trim_clock_input $parent] getNet]
     set loads [llength [lsearch -all -not [lmap it [$upper getITerms] {$it isOutputSignal}] 1]]
     if {$loads >= $::clock_trim_fanout || [$upper isDoNotTouch]} {
@@ -99,6 +109,7 @@ proc trim_lift {inst} {
     }
     $input disconnect
     $input connect $upper
+    dict set ::trim_lifted $child 1
     # a buffer left with no load goes
     if {[llength [$net getITerms]] == 1} {
       odb::dbInst_destroy $parent
@@ -129,8 +140,10 @@ proc trim_pass {pass} {
   estimate_parasitics -placement
 }
 
+if {![info exists ::trim_only_procs]} {
 for {set pass 1} {$pass <= $clock_trim_passes} {incr pass} {
   trim_pass $pass
 }
 lassign [trim_register_arrivals] median groups least greatest
 puts [format "clock trim: median %.3f ns, registers %.3f to %.3f ns" $median $least $greatest]
+}

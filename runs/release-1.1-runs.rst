@@ -204,12 +204,24 @@ Clock tree
      - 13 to 23
      - +0.384 / +0.060
      - all eight SRAM leads 0.964 to 1.058 ns
-   * - registers grouped by the cell that drives their clock pins, after the tap balance: a group more than 0.1 ns before the median gets ``buf_2`` cells in front of its driver, one more than 0.1 ns after it has its driver or gate fed one plain buffer higher (``runs/clock_trim_experiment.tcl``, three passes, on the flow of commit 77e1f52 in a separate build; not in release 1.1, whose sign-off had started)
+   * - registers grouped by the cell that drives their clock pins, after the tap balance: a group more than 0.1 ns before the median gets ``buf_2`` cells in front of its driver, one more than 0.1 ns after it has its driver or gate fed one plain buffer higher (``runs/clock_trim_experiment.tcl``, three passes, ``trim_lift_once`` 0, on the flow of commit 77e1f52 in a separate build; not in release 1.1, whose sign-off had started)
      - 54,169
      - 2.77, 0.387
      - 13 to 23
      - +1.012 / +0.070
      - on the tree stage's estimates the registers lay within 2.944 to 3.171 ns (0.227 ns) after 319 buffers and 35 lifts; extracted, 2.618 to 3.005 ns. The sign-off's clocks check on that build read clock_skew_ns 0.428 and clock_latency_ns 2.894 (release 1.1: 0.786, 2.893). SRAM leads 0.994 to 1.098 ns. The estimates misplace groups by up to about 0.08 ns, so a trim on extracted wires after routing is the next attempt at the 0.25 ns aim; the mean insertion stays where the taps put it
+   * - the same with each cell lifted once over all passes (``trim_lift_once`` 1)
+     - (tree stage)
+     - 
+     - 
+     - 
+     - estimates 2.945 to 3.367 ns after 61 buffers and 21 lifts; the stage stopped on the lead of RB1 (1.166 ns on the estimates, over the window). The late groups need lifts of several levels, which the first run reached by lifting a gate once for each late buffer below it
+   * - one round of the trim on the first trim run's routed database, on extracted wires, window 0.08 ns, one lift a cell (``runs/clock_trim_routed_experiment.tcl``)
+     - (routed round)
+     - 2.76, 0.431
+     - 
+     - +0.919 / +0.039
+     - 112 buffers and 260 lifts, 295 nets routed again: registers 2.627 to 3.058 ns, against 2.618 to 3.004 ns before the round. A lift takes out a whole buffer stage and loads the net above it, which overshoots; a finer step (resizing the leaf driver) and lifts by as many levels as a group is late are left for the next attempt. A first round, before one lift a cell was enforced, lifted 365 drivers and spread the registers over 1.907 to 3.140 ns
 
 SRAM clock lead
 ---------------
