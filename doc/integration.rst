@@ -4,13 +4,17 @@ Tramore-MOCO integration notes
 ``moco`` is handed to chip integration as a hard block of 2,870 x 1,910 um
 with its own clock trees, scan chains and power grid. It sits between the
 sensor interface on its west side and the trace extractor on its east side,
-and both neighbours abut it. These notes go with release 1.0 of the block,
-commit 975ae89, and give what release 1.1 changes for the neighbours below;
-release 1.1 is not released yet. Release 1.0's figures come from the whole
-``make signoff`` at commit aac6c66, its build, which gave SIGNOFF PASS for
-the frozen layout and the ECO, and equal those of the earlier full
-sign-offs at commits f29e048 and 3215c71. To rebuild release 1.0, check out
-commit 975ae89 and run ``make signoff``.
+and both neighbours abut it. These notes go with release 1.1 of the block,
+commit 77e1f52, and give below what it changes for the neighbours against
+release 1.0, commit 975ae89. Release 1.1's figures come from the ``make
+signoff SIGNOFF_ARGS=--release`` at commit 77e1f52 from an empty build
+folder, which signed off the ECO layout and failed the frozen layout only on
+three missed aims (the README names them); release 1.0's from the
+whole ``make signoff`` at commit aac6c66, which gave SIGNOFF PASS for the
+frozen layout and the ECO and equalled the earlier full sign-offs at commits
+f29e048 and 3215c71. To rebuild either release, check out its commit and
+run ``make signoff``. A fresh clone has no tags: each release is named by
+its commit.
 
 Release 1.1: what the neighbours see
 ------------------------------------
@@ -19,7 +23,8 @@ Release 1.1 keeps the outline (2,870 x 1,910 um), every pin's place and
 layer, the keep-out and the TopMetal1 supply straps of release 1.0: the pin
 orders in ``views/`` rebuild unchanged, and the abstract LEF has the same
 size, pins and layers; only its antenna figures at the pins change with the
-wiring inside. What changes, from the ``make signoff`` at commit 2cf1150:
+wiring inside. What changes, from the release sign-off at commit 77e1f52
+(the ranges of insertion delay from the clock check in the same make):
 
 .. list-table:: Release 1.0 and 1.1 at the block's edge
    :header-rows: 1
@@ -105,8 +110,10 @@ Clocks and resets
 
 ``clk`` (103 MHz) and ``rec_clk`` (50 MHz) are asynchronous to each other
 and enter in the middle of the west edge. The block's trees reach the
-registers of ``clk`` 3.27 to 3.54 ns after the pin at the slow corner (mean
-3.39 ns), and those of ``rec_clk`` after 0.72 to 0.73 ns. The port budgets
+registers of ``clk`` 2.45 to 3.20 ns after the pin at the slow corner (mean
+2.77 ns in the clock check, 2.893 ns by the sign-off), and those of
+``rec_clk`` after 1.25 to 1.26 ns (release 1.1; release 1.0: 3.27 to 3.54 ns
+and 0.72 to 0.73 ns). The port budgets
 (3.9 ns for the pixel and corrected streams, 11 ns for the record stream)
 count from that mean arrival, so a neighbour that launches or captures on
 the chip's clock edge at the block's pin must allow for the block's
@@ -140,37 +147,38 @@ rail. The sign-off's static analysis feeds ``VDD`` at 322 points and ``VSS``
 at 313, one where each of those chip straps, at y = 95 um and every 200 um
 above it, crosses a TopMetal1 strap of the block, with ideal supplies there.
 
-.. list-table:: Drop, power and electrical margins at sign-off (commit aac6c66)
+.. list-table:: Drop, power and electrical margins at the release 1.1 sign-off (commit 77e1f52)
    :header-rows: 1
 
    * - figure
      - frozen layout
      - ECO layout
    * - static drop, VDD
-     - 0.081% (0.97 mV), worst at ``clkbuf_41_215__f_clk`` (1651.3, 608.9 um)
-     - 0.083% (0.99 mV), same place
+     - 0.061% (0.73 mV), worst at ``u_correlator.product_gate.gate_buffer6`` (1281.6, 1417.0 um)
+     - 0.062% (0.74 mV), same place
    * - static drop, VSS
-     - 0.053% (0.64 mV), worst at ``clkbuf_38_35_0_clk`` (2770.5, 484.1 um)
-     - 0.054% (0.64 mV), same place
+     - 0.070% (0.84 mV), worst at ``u_input.prev_last_row[6]$_DFFE_PN0P_`` (710.8, 967.4 um)
+     - 0.058% (0.69 mV), worst at ``clk_trunk_west`` (711.8, 968.0 um)
    * - power at the workload, typical corner
-     - 40.15 mW: internal 31.77, switching 8.23, leakage 0.15; of it the
-       clock network 13.06 and the SRAMs 2.08
-     - 40.20 mW
+     - 24.27 mW: internal 18.50, switching 5.61, leakage 0.16; of it the
+       clock network 11.09 and the SRAMs 2.08 (release 1.0: 40.15 mW, clock
+       network 13.06)
+     - 24.06 mW, clock network 10.81 (release 1.0: 40.20 mW)
    * - worst slew against its limit, slow corner
-     - 0.293 ns of 0.595 ns at ``B0.mem/A_ADDR[7]``
-     - 0.318 ns of 0.595 ns at ``B1.mem/A_DIN[3]``
+     - 0.461 ns of 0.595 ns at ``T0.mem/A_DIN[36]``
+     - 0.499 ns of 0.595 ns at ``T0.mem/A_DIN[36]``
    * - worst capacitance against its limit, slow corner
-     - 5.0 fF of 64 fF at ``B1.mem/A_DOUT[38]``
-     - 264.2 fF of 300 fF at ``rebuffer20458/X``
+     - 251.3 fF of 300 fF at ``rebuffer13372/X``
+     - 276.2 fF of 300 fF at ``rebuffer13372/X``
    * - fanout
-     - 8 of 8 at ``_039634_/Y``
+     - 8 of 8 at ``_31355_/Y``
      - 8 of 8, same pin
    * - clock slew at the registers, typical corner
-     - 52.9 ps of 150 ps
-     - 54.7 ps of 150 ps
+     - 96.6 ps of 150 ps
+     - 102.7 ps of 150 ps
 
-The power figure takes the activity of every pin (100% of 223,821 pins
-annotated) from the testbench's ``workload`` run, 1,129,345 cycles of
+The power figure takes the activity of every pin (100% of 197,093 pins
+annotated on the frozen layout) from the testbench's ``workload`` run, 1,129,345 cycles of
 ``clk`` with ``clk`` at 9.708 ns and ``rec_clk`` at 20 ns, simulated on the
 final netlist without cell delays, so glitch power is left out.
 

@@ -12,7 +12,52 @@ and the notes for chip integration in `doc/integration.rst`.
 
 ![routed layout](runs/moco_routed.png)
 
-## Status: release 1.1 in work; release 1.0 is commit 975ae89
+## Status: release 1.1 is commit 77e1f52; release 1.0 is commit 975ae89
+
+**Release 1.1** is commit 77e1f52. It takes out cells and power that the
+layout, rather than the function, put into release 1.0, with the RTL and
+the testbench unchanged and the outline, pins, keep-out and macro places
+exactly as before (the pin orders in `views/` rebuild unchanged). To
+rebuild it: check out commit 77e1f52 and run `make signoff` from an empty
+build folder. The commits after it change only records, documents and the
+wording of reasons in `signoff/pending`: `git diff --stat 77e1f52 HEAD` on
+`rtl/`, `flow/`, `constraints/`, `tools/`, `scripts/`, `eco/`, `tb/`,
+`tests/`, `views/`, `design.json`, the `Makefile` and `signoff/*.toml` is
+empty.
+
+Release 1.1's sign-off is one `make signoff SIGNOFF_ARGS=--release` in a
+fresh clone of commit 77e1f52 with an empty build folder and the locked
+files beside the checkout, so that `lock` was judged in the same run; with
+`--release` both sign-offs inside it are `signoff run --release` (nothing
+may be open). It ran from 03:23 to 04:47 (1 hour 24 minutes) on 2026-12-24 on this machine's 15
+cores (`runs/signoff-1.1.rst`):
+
+- Frozen layout, `moco`: `SIGNOFF FAIL`, 30 checks passed, `lock` and
+  `record` among them, and only `goals` failed, on the three missed aims
+  below, each on the pending list with its best figure and cause (a release
+  run counts an open item as a failure). It is not signed off.
+- ECO layout after the kit update, `moco_eco`: `SIGNOFF PASS moco_eco`, 32 checks
+  passed, `lock`, `frozen` and `record` among them: no banned instance left
+  (68 replaced), 0 of 54,055 legal cells moved, setup +0.376 ns and hold
+  +0.090 ns at 10% more wire capacitance.
+- The project's scripts on both layouts: the scan shift passed on all 8
+  chains, the reset from X on the RTL and the netlist, the floorplan check
+  (the die held to the frozen 2,870 x 1,910 um, 55.0% routed utilization)
+  and the stricter antenna deck (0 violations in 31 rules on each GDS); the
+  clock check passed levels, drive strengths and the SRAM leads and listed
+  its two aims (register spread, mean insertion) as open.
+- The fingerprints of both databases equalled the committed ones
+  (`rebuilt`), and the record, `runs/signoff.csv`, renewed with `--record`
+  on the same commit's build beforehand, held within 2% (`record`).
+
+Aims missed and pending (`signoff/pending`): 54,115 routed standard cells
+against 50,000, a `clk` mean insertion delay of 2.893 ns against 2.5 ns and
+a register skew of 0.786 ns against 0.25 ns. Each had three or more
+different attempts (`runs/release-1.1-runs.rst`). For the skew, 90% of the
+registers arrive within 0.245 ns; a few gate groups set the spread
+(`runs/register-arrivals.rst`), and a trim of those groups, tried after the
+release sign-off had started and not in release 1.1, brought the sign-off's
+figure to 0.428 ns on its own build.
 
 **Release 1.0** is commit 975ae89. To rebuild it: check out that commit and
 run `make signoff` from an empty build folder (2 hours 53 minutes on this
@@ -21,25 +66,8 @@ Its figures come from the `make signoff` at commit aac6c66, which gave
 SIGNOFF PASS for the frozen layout and the ECO; they are tabulated under
 Release 1.0 below, and `runs/signoff.rst` holds that run's record.
 
-**Release 1.1** takes out cells and power that the layout, rather than the
-function, put into release 1.0, with the RTL and the testbench unchanged and
-the outline, pins, keep-out and macro places exactly as before (the pin
-orders in `views/` rebuild unchanged). It is not released yet: its design is
-complete at this commit, and the last whole sign-off of it, the `make
-signoff` at commit 2cf1150 in the working build, gave for the frozen layout
-`SIGNOFF FAIL moco` with 29 checks passed and only `goals` (three aims
-missed, below) and `record` (the recorded figures are release 1.0's) failing,
-and every project script passing but the clock check's two aims. That run
-was stopped in its ECO part, whose DRC with the kit's extra rules would not
-have ended within the session; the ECO was signed off by `signoff run
-signoff/moco_eco.toml --release` on the same build instead (DRC without the
-extra rules, as the command does for a release over 10,000 cells), see
-below. Still to do for the release: the three missed aims listed as pending
-are to be accepted or closed, the record renewed with `--record`, and one
-`make signoff` from an empty build folder with the locked files beside the
-checkout, then `signoff run --release` for both configurations.
-
-What changed, from the specification's section "Release 1.1":
+What changed from release 1.0 to 1.1, from the specification's section
+"Release 1.1":
 
 - Synthesis infers clock gates (`sg13g2_slgcp_1`) for enables of 3 bits or
   more, at most 8 bits a gate: 531 gates over 3,989 bits replace the
@@ -60,7 +88,7 @@ What changed, from the specification's section "Release 1.1":
   crosstalk cures, which no limit asks for, are off.
 - Repair cells counted by reason (`runs/repair-reasons.rst`).
 
-| figure | release 1.0 (aac6c66) | release 1.1 (2cf1150) | aim |
+| figure | release 1.0 (aac6c66) | release 1.1 (77e1f52) | aim |
 |---|---|---|---|
 | synthesized cells (`synth_cells`) | 49,655 | 41,454 | at most 42,000: met |
 | routed standard cells (`placed_cells`) | 62,129 | 54,115 | at most 50,000: missed, pending |
@@ -77,16 +105,23 @@ What changed, from the specification's section "Release 1.1":
 | static IR drop, worst rail | 0.081% | 0.070% | 3% |
 | utilization, placed / routed (floorplan check) | 55.0% / 56.0% | 54.0% / 55.0% | band 51% to 57%, set from release 1.1 |
 | die | 2,870 x 1,910 um | 2,870 x 1,910 um | unchanged |
+| ECO: banned instances left, legal cells moved | 0, 0 of 62,065 | 0, 0 of 54,055 | 0, at most 5% |
+| ECO: setup / hold WNS at 10% more wire capacitance | +0.405 / +0.095 ns | +0.376 / +0.090 ns | >= 0 |
+| ECO: power at the workload; `clk` mean insertion and register skew (sign-off clocks) | 40.20 mW; 3.581 and 0.307 ns | 24.06 mW; 3.235 and 0.811 ns | |
+| testbench run time in the sign-off | 44 s noted in the ECO sign-off | 19.5 s (frozen), 20.9 s (ECO) | under 40 s |
 
 CI (`.ci/run`) from a fresh clone with an empty HOME passed at commit
 c4d531e in 18 min 4 s, with a sign-off running beside it; the release 1.1
 synthesis at high effort takes 85 s of that.
 
-Release 1.1's figures are the sign-off's of the frozen layout at commit
-2cf1150, but for the levels, drive strengths and leads (the project's clock
-check) and the SRAM hold (`runs/clock_figures.tcl`, extracted wires). The
-whole comparison, frozen and ECO, is `runs/release-1.1.rst`; the runs that
-decided the design, failed ones too, are in `runs/release-1.1-runs.rst`.
+Release 1.1's figures are the release sign-off's at commit 77e1f52, but for
+the levels, drive strengths and leads (the project's clock check in the same
+make) and the SRAM hold (`runs/clock_figures.tcl` on the build of commit
+2cf1150, whose databases have the same fingerprints). The whole comparison,
+frozen and ECO, is `runs/release-1.1.rst`, generated from the make signoff
+at 2cf1150 and the ECO's `signoff run --release` on that build, whose
+figures the release run repeated; the runs that decided the design, failed
+ones too, are in `runs/release-1.1-runs.rst`.
 
 ## Release 1.0
 
@@ -165,10 +200,13 @@ database, with its own sign-off configuration (`signoff/moco_eco.toml`), a
 `[frozen]` table and a goal on the cells moved, and the one `make signoff`
 over both layouts at commit f29e048, again at commit 3215c71 with the
 fingerprint and stricter antenna checks inside, and at commit aac6c66 for
-release 1.0, with the outline goal taken from the locked limits. For release
-1.1, the pending list (`signoff/pending`) holds the three missed aims with
-their best figures, causes and attempts, the clock check's two items of the
-same aims on both layouts, and the record, which the release sign-off renews.
+release 1.0, with the outline goal taken from the locked limits. Release
+1.1: the design of its specification section, the record renewed with
+`--record`, and the release sign-off at commit 77e1f52 (above), which
+signed off the ECO layout and failed the frozen layout only on the three
+missed aims. The pending list (`signoff/pending`) holds those three aims
+with their best figures, causes and attempts, and the clock check's two
+items of the same aims on both layouts.
 
 Open, and weaknesses found:
 
@@ -180,8 +218,18 @@ Open, and weaknesses found:
   of 0.786 ns against 0.25 ns. The tree builder balances each tap's tree
   alone and pads it to its slowest clock-gate branch; the taps' means agree
   within 0.09 ns after padding, and the skew lies inside the taps' trees.
-  Release 1.0's skew (0.253 ns) is lower than release 1.1's. The attempts
-  are in `runs/release-1.1-runs.rst`.
+  Release 1.0's skew (0.253 ns) is lower than release 1.1's. 90% of the
+  registers arrive within 0.245 ns; 63 registers behind one RTL gate come
+  early and a few inferred gates' groups under two taps come late
+  (`runs/register-arrivals.rst`). A trim of those groups after the tap
+  balance, tried after the release sign-off had started and not in release
+  1.1, gave 0.428 ns by the sign-off's clocks check on its own build; a
+  round of the trim on extracted wires after routing spread the registers
+  wider. The attempts are in `runs/release-1.1-runs.rst`.
+- The ECO layout meets its targets and is signed off, but its clock misses
+  the same two aims (mean insertion 3.235 ns, skew 0.811 ns by the
+  sign-off; 3.100 ns and 0.788 ns in the clock check): the kit update's 10%
+  more wire capacitance on the frozen tree.
 - The block is still about 1.75 times the planned 31,000 cells; the account
   by class and unit is `runs/size-account.rst` (release 1.1) and the
   specification's Sizing section (release 1.0).
@@ -191,10 +239,10 @@ Open, and weaknesses found:
 - The mutant bar over all modules is met exactly (26 of 30), so a lost catch
   would fail it; the survivors and why no run can show them are in
   `doc/verification.rst`.
-- The testbench's seven runs take 26.9 s of CPU alone, but read 40 to 44 s
-  when the other checks of a sign-off or a second build run beside them
-  (44 s in the ECO sign-off at aac6c66, none noted in its frozen one),
-  against the 40 s aim.
+- The testbench's seven runs take 26.9 s of CPU alone. The sign-off read
+  19.5 s (frozen) and 20.9 s (ECO) in the release run at 77e1f52, but 44 s
+  in release 1.0's ECO sign-off at aac6c66 with a second build beside it,
+  against the 40 s aim: the figure depends on what runs beside it.
 - The sign-off's RTL check is not a full proof: 489 of 34,286 compare points (486 in release 1.0)
   (correlator lane products) rest on 20,000 random cycles. The sign-off's
   equivalence check of the netlists passed, and in CI the equivalence check
