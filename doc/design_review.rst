@@ -131,17 +131,17 @@ figures. Three cases were shown, and the specification was fixed.
      - At the 50,000-cell aim the standard-cell area falls from 1.14 to about 0.92 mm2, and the 54% rule gives about 2,760 x 1,840 um: the east edge moves 110 um west, the mid-west ``pix_`` and clock pins about 35 um south, the pin orders of both neighbours no longer match, and the keep-out and the TopMetal1 supply pins move
      - high
      - The die, pins, keep-out and macro positions stay as in release 1.0 (the outline is fixed at RTL freeze and the RTL is unchanged); the utilization falls, and the area given back goes to the channels
-     - The sign-off's die-area goal and its ``rebuilt`` check of the pin orders in ``views/``; the floorplan check, which holds the die to 2,870 x 1,910 um and the utilization to a band set from release 1.1's measured area
+     - The sign-off's die-area goal and its ``rebuilt`` check of the pin orders in ``views/``; the floorplan check, which holds the die to 2,870 x 1,910 um and the utilization to a band set from release 1.1's measured area. Run: the release sign-off at commit 77e1f52 (goals' die area, rebuilt and the floorplan check passed on both layouts)
    * - RV-2
      - Hold at an ``A_DIN`` pin at the fast corner is the lead plus clock-to-output and wire, less the SRAM's hold time and 50 ps: a lead of 0.90 ns at the slow corner leaves about +0.02 ns, 0.85 ns about -0.01 ns and release 1.0's low end of 0.75 ns about -0.06 ns, and hold repair would put delay cells on up to 512 SRAM data pins in the channels
      - medium
      - A lead of 0.95 to 1.10 ns at the slow corner, measured at each SRAM against the registers that drive its ``A_DIN`` and ``A_ADDR``
-     - The clock check's lead window, each SRAM against its own registers; the sign-off's hold slack at the fast corner, with the worst SRAM pin's hold recorded for release 1.0 and 1.1 (run records, release 1.1)
+     - The clock check's lead window, each SRAM against its own registers; the sign-off's hold slack at the fast corner, with the worst SRAM pin's hold recorded for release 1.0 and 1.1 (run records, release 1.1). Run: the release sign-off at commit 77e1f52 (leads 1.016 to 1.092 ns frozen, 1.012 to 1.072 ns ECO; hold slack passed at every corner)
    * - RV-3
      - Every clock gate is ``sg13g2_slgcp_1``, the kit's only gate, of drive 1; the binning pair-sum line alone has 1,152 gated flops, so a gate that serves more than 8 flops must drive buffers and stands above the leaf level, and "no drive-1 cell above the leaf level" failed by construction
      - low
      - The aim is "no drive-1 buffer or inverter above the leaf level"; each gate drives at most 8 loads, its flops or buffers of drive 2 or more, or is copied until it does, and the copies count in the cell and power aims
-     - The clock check's count of buffers and inverters by drive and level; the sign-off's fanout check
+     - The clock check's count of buffers and inverters by drive and level; the sign-off's fanout check. Run: the release sign-off at commit 77e1f52 (no drive-1 cell above the leaves; fanout at most 8 on both layouts)
 
 Checked and held: 34.1 mW is 15% below 40.15 mW; the chains hold all 10,644
 flops; 25 levels at release 1.0's 78 ps a level give about 1.94 ns, inside

@@ -4,8 +4,9 @@ Release 1.1 sign-off runs
 The release sign-off at commit 77e1f52
 --------------------------------------
 
-The record first: on the working build of commit 77e1f52, whose databases'
-fingerprints equalled the committed ones on this machine, ``signoff run
+The record first: on the working build of commit 5a32dc7, whose sources
+differ from commit 77e1f52 only in the record and the pending list and
+whose databases' fingerprints equalled the committed ones on this machine, ``signoff run
 --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions,record
 --record`` for ``moco`` and the same with ``frozen`` for ``moco_eco`` wrote
 the 17 figures of each into ``runs/signoff.csv`` (the command refuses

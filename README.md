@@ -29,15 +29,15 @@ Release 1.1's sign-off is one `make signoff SIGNOFF_ARGS=--release` in a
 fresh clone of commit 77e1f52 with an empty build folder and the locked
 files beside the checkout, so that `lock` was judged in the same run; with
 `--release` both sign-offs inside it are `signoff run --release` (nothing
-may be open). It ran from 03:23 to 04:47 (1 hour 24 minutes) on 2026-12-24 on this machine's 15
-cores (`runs/signoff-1.1.rst`):
+may be open). It ran from 03:23 to 04:47 (1 hour 24 minutes) on
+2026-12-24 on this machine's 15 cores (`runs/signoff-1.1.rst`):
 
 - Frozen layout, `moco`: `SIGNOFF FAIL`, 30 checks passed, `lock` and
   `record` among them, and only `goals` failed, on the three missed aims
   below, each on the pending list with its best figure and cause (a release
   run counts an open item as a failure). It is not signed off.
-- ECO layout after the kit update, `moco_eco`: `SIGNOFF PASS moco_eco`, 32 checks
-  passed, `lock`, `frozen` and `record` among them: no banned instance left
+- ECO layout after the kit update, `moco_eco`: `SIGNOFF PASS moco_eco`, 32
+  checks passed, `lock`, `frozen` and `record` among them: no banned instance left
   (68 replaced), 0 of 54,055 legal cells moved, setup +0.376 ns and hold
   +0.090 ns at 10% more wire capacitance.
 - The project's scripts on both layouts: the scan shift passed on all 8
@@ -47,8 +47,10 @@ cores (`runs/signoff-1.1.rst`):
   clock check passed levels, drive strengths and the SRAM leads and listed
   its two aims (register spread, mean insertion) as open.
 - The fingerprints of both databases equalled the committed ones
-  (`rebuilt`), and the record, `runs/signoff.csv`, renewed with `--record`
-  on the same commit's build beforehand, held within 2% (`record`).
+  (`rebuilt`), and the record, `runs/signoff.csv`, renewed beforehand with
+  `--record` on a working build of the same sources (whose fingerprints
+  also equalled the committed ones), held within 2% (`record`). The command
+  refuses `--record` in a release run.
 
 Aims missed and pending (`signoff/pending`): 54,115 routed standard cells
 against 50,000, a `clk` mean insertion delay of 2.893 ns against 2.5 ns and
@@ -111,8 +113,9 @@ What changed from release 1.0 to 1.1, from the specification's section
 | testbench run time in the sign-off | 44 s noted in the ECO sign-off | 19.5 s (frozen), 20.9 s (ECO) | under 40 s |
 
 CI (`.ci/run`) from a fresh clone with an empty HOME passed at commit
-c4d531e in 18 min 4 s, with a sign-off running beside it; the release 1.1
-synthesis at high effort takes 85 s of that.
+e0a72ad in 9 min 4 s, with a sign-off running beside it (18 min 4 s at
+commit c4d531e beside a heavier one); the release 1.1 synthesis at high
+effort takes 85 s of it.
 
 Release 1.1's figures are the release sign-off's at commit 77e1f52, but for
 the levels, drive strengths and leads (the project's clock check in the same
