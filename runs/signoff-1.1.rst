@@ -71,6 +71,14 @@ found 0 violations on each GDS; the clock check passed the levels (13 to
 as open: register spread 0.752 ns and mean insertion 2.769 ns on the frozen
 layout, 0.788 ns and 3.100 ns on the ECO.
 
+A release run of over 10,000 cells leaves out the kit's extra DRC rules
+(590 rules ran, with the note "the kit's extra rules were not run"). On the
+same build, a plain ``signoff run signoff/moco_eco.toml`` from 04:49 to
+05:52 ran them on the ECO layout: 862 rules, no marker, and ``SIGNOFF PASS
+moco_eco: 32 passed; not applicable: levels, faults``. The frozen layout
+passed the DRC with the extra rules (5,814 s) in the make signoff at commit
+2cf1150 below, on a database with the same fingerprints.
+
 Figures of the release run (report.json of each sign-off):
 
 .. list-table::

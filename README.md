@@ -46,6 +46,10 @@ may be open). It ran from 03:23 to 04:47 (1 hour 24 minutes) on
   and the stricter antenna deck (0 violations in 31 rules on each GDS); the
   clock check passed levels, drive strengths and the SRAM leads and listed
   its two aims (register spread, mean insertion) as open.
+- A release run of over 10,000 cells leaves out the kit's extra DRC rules.
+  A plain `signoff run signoff/moco_eco.toml` on the same build ran them on
+  the ECO layout: 862 rules, no marker, `SIGNOFF PASS moco_eco`. The frozen
+  layout passed them at commit 2cf1150 on the same database.
 - The fingerprints of both databases equalled the committed ones
   (`rebuilt`), and the record, `runs/signoff.csv`, renewed beforehand with
   `--record` on a working build of the same sources (whose fingerprints
