@@ -75,9 +75,12 @@ A release run of over 10,000 cells leaves out the kit's extra DRC rules
 (590 rules ran, with the note "the kit's extra rules were not run"). On the
 same build, a plain ``signoff run signoff/moco_eco.toml`` from 04:49 to
 05:52 ran them on the ECO layout: 862 rules, no marker, and ``SIGNOFF PASS
-moco_eco: 32 passed; not applicable: levels, faults``. The frozen layout
-passed the DRC with the extra rules (5,814 s) in the make signoff at commit
-2cf1150 below, on a database with the same fingerprints.
+moco_eco: 32 passed; not applicable: levels, faults``. Then a plain
+``signoff run signoff/moco.toml`` from 05:58 to 06:50 ran them on the
+frozen layout: 862 rules, no marker, and ``SIGNOFF OPEN moco (not signed
+off): 30 passed; open: goals; not applicable: frozen, levels, faults``,
+the three goals failing as open items of the pending list and nothing else
+failing.
 
 Figures of the release run (report.json of each sign-off):
 

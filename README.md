@@ -47,9 +47,10 @@ may be open). It ran from 03:23 to 04:47 (1 hour 24 minutes) on
   clock check passed levels, drive strengths and the SRAM leads and listed
   its two aims (register spread, mean insertion) as open.
 - A release run of over 10,000 cells leaves out the kit's extra DRC rules.
-  A plain `signoff run signoff/moco_eco.toml` on the same build ran them on
-  the ECO layout: 862 rules, no marker, `SIGNOFF PASS moco_eco`. The frozen
-  layout passed them at commit 2cf1150 on the same database.
+  Plain `signoff run` of both configurations on the same build ran them:
+  862 rules, no marker on either layout; `SIGNOFF PASS moco_eco`, and
+  `SIGNOFF OPEN moco` (30 passed, only `goals` open: the three missed aims
+  on the pending list).
 - The fingerprints of both databases equalled the committed ones
   (`rebuilt`), and the record, `runs/signoff.csv`, renewed beforehand with
   `--record` on a working build of the same sources (whose fingerprints
