@@ -70,7 +70,7 @@ define unless_unchanged
 	fi
 endef
 
-.PHONY: ci synth floorplan global-place scan place cts global-route route final gds views check-clock check-clock-fails signoff pin-orders frozen-manifest antenna-strict antenna-strict-fails early equivalence check-floorplan \
+.PHONY: ci synth floorplan global-place scan place cts global-route route trim final gds views check-clock check-clock-fails signoff pin-orders frozen-manifest antenna-strict antenna-strict-fails early equivalence check-floorplan \
         check-floorplan-fails ci-flow check-layout early-only equivalence-only tools-present \
         power-sources place-report image clean
 
@@ -123,8 +123,15 @@ route: global-route
 	  $(PNR) flow/detail_route.tcl > $(RESULTS_DIR)/5_2_route.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/5_2_route.log; exit 1; })
 
-final: route
-	$(call unless_unchanged,$(RESULTS_DIR)/6_final.stamp,$(RESULTS_DIR)/5_2_route.odb flow/final.tcl flow/clock_figures.tcl $(FLOW_FILES),\
+# trim of the register clock arrivals on extracted wires, then hold repair
+trim: route
+	$(call unless_unchanged,$(RESULTS_DIR)/5_3_trim.stamp,$(RESULTS_DIR)/5_2_route.odb flow/clock_trim.tcl flow/sram_feeds.tcl $(FLOW_FILES),\
+	  $(SETTINGS),$(RESULTS_DIR)/5_3_trim.odb,\
+	  $(PNR) flow/clock_trim.tcl > $(RESULTS_DIR)/5_3_trim.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/5_3_trim.log; exit 1; })
+
+final: trim
+	$(call unless_unchanged,$(RESULTS_DIR)/6_final.stamp,$(RESULTS_DIR)/5_3_trim.odb flow/final.tcl flow/clock_figures.tcl $(FLOW_FILES),\
 	  $(SETTINGS),$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v,\
 	  $(PNR) flow/final.tcl > $(RESULTS_DIR)/6_final.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/6_final.log; exit 1; })
@@ -251,7 +258,7 @@ ci-flow: scan
 check-clock: final
 	python3 scripts/check_clock.py --figures $(RESULTS_DIR)/6_clock.txt --settings flow/settings.tcl \
 	  --netlist $(RESULTS_DIR)/6_final.v $(addprefix --lib ,$(SLOW_LIB) $(SLOW_MACRO_LIBS)) \
-	  --pending signoff/pending --name moco
+	  --hold-cells-max 500 --pending signoff/pending --name moco
 
 # The check must fail on the planted clock faults and name both.
 check-clock-fails:
@@ -263,6 +270,16 @@ check-clock-fails:
 	@grep -q "^FAIL clk_skew:" $(RESULTS_DIR)/bad_clock.txt && grep -q "^FAIL sram_lead: T0.mem" $(RESULTS_DIR)/bad_clock.txt \
 	  || { echo "check_clock.py missed a planted fault"; cat $(RESULTS_DIR)/bad_clock.txt; exit 1; }
 	@echo "check_clock.py reported both planted faults"
+	@if python3 scripts/check_clock.py --figures tests/cases/bad_clock.txt --settings flow/settings.tcl \
+	    --netlist tests/cases/bad_hold.v $(addprefix --lib ,$(SLOW_LIB) $(SLOW_MACRO_LIBS)) --hold-cells-max 2 \
+	    --eco-changes tests/cases/bad_eco_changes.txt --eco-hold-cells-max 200 \
+	    > $(RESULTS_DIR)/bad_hold.txt; then \
+	  echo "check_clock.py passed the planted hold-cell counts"; exit 1; \
+	fi
+	@grep -q "^FAIL hold_cells: 3 hold cells" $(RESULTS_DIR)/bad_hold.txt \
+	  && grep -q "^FAIL eco_hold_cells: 250 hold cells added by the ECO" $(RESULTS_DIR)/bad_hold.txt \
+	  || { echo "check_clock.py missed a planted hold-cell count"; cat $(RESULTS_DIR)/bad_hold.txt; exit 1; }
+	@echo "check_clock.py reported both planted hold-cell counts"
 
 check-layout:
 	python3 scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl \

@@ -87,6 +87,7 @@ eco-antenna-strict: eco-gds
 eco-check-clock: eco
 	python3 scripts/check_clock.py --figures $(ECO_DIR)/6_clock.txt --settings flow/settings.tcl \
 	  --netlist $(ECO_DIR)/6_final.v $(addprefix --lib ,$(UPDATED_SLOW_LIB) $(SLOW_MACRO_LIBS)) \
+	  --skew-ns 0.30 --no-latency --eco-changes $(ECO_DIR)/eco_changes.txt --eco-hold-cells-max 200 \
 	  --pending signoff/pending --name moco_eco
 
 # hand-off views of the ECO layout, on the updated kit

@@ -143,115 +143,6 @@ foreach net $trunk_nets {
   }
 }
 
-# Clock gates and their buffers
-# The kit's only clock gate is of drive 1, too weak for the sign-off's
-# 150 ps clock edge at a register pin behind eight flops and their wire. So a
-# gate drives buffers of clock_gate_buffer, at most clock_gate_max_loads of
-# them, and each buffer drives a group of at most clock_gate_max_loads of the
-# gate's flops whose box has a half-perimeter of at most
-# clock_gate_max_spread um, and stands at the group's middle. A gate with
-# more groups than it may drive is copied, each copy taking the same clock,
-# enable and scan enable and the next groups along; every gate stands at the
-# middle of its buffers. A gate's flops are split into groups in two along
-# the longer side of their box until each group meets both bounds, each split
-# taking a whole number of full groups to one side, so that groups that
-# follow each other in the list lie near each other.
-proc spread {loads} {
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-proc split_groups {loads limit reach} {
-  lassign [spread $loads] dx dy
-  if {[llength $loads] <= $limit && $dx + $dy <= $reach} {
-    return [list $loads]
-  }
-  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
-  if {[llength $loads] > $limit} {
-    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-    set first [expr {$limit * ($groups / 2)}]
-  } else {
-    set first [expr {[llength $loads] / 2}]
-  }
-  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $reach] \
-                 [split_groups [lrange $sorted $first end] $limit $reach]]
-}
-proc middle_of {points} {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
-  }
-  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
-}
-proc new_cell {master name} {
-  global block
-  set inst [odb::dbInst_create $block $master $name]
-  [$inst findITerm VDD] connect [$block findNet VDD]
-  [$inst findITerm VSS] connect [$block findNet VSS]
-  return $inst
-}
-set gate_buffer_master [[ord::get_db] findMaster $clock_gate_buffer]
-set reach [expr {round($clock_gate_max_spread * $dbu)}]
-set gate_copies 0
-set gate_buffers 0
-set gates [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $::env(CLOCK_GATE_CELL)]
-foreach entry $gates {
-  set gate [lindex $entry 0]
-  set out [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$out getITerms] {
-    if {[$iterm getInst] eq $gate} continue
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-  }
-  set groups [split_groups $loads $clock_gate_max_loads $reach]
-  set clock_in [[$gate findITerm CLK] getNet]
-  set enable [[$gate findITerm GATE] getNet]
-  set test [[$gate findITerm SCE] getNet]
-  for {set first 0} {$first < [llength $groups]} {incr first $clock_gate_max_loads} {
-    set number [expr {$first / $clock_gate_max_loads}]
-    if {$number == 0} {
-      set this $gate
-      set this_net $out
-    } else {
-      set this [new_cell [$gate getMaster] "[$gate getName]_copy$number"]
-      set this_net [odb::dbNet_create $block "[$out getName]_copy$number"]
-      [$this findITerm CLK] connect $clock_in
-      [$this findITerm GATE] connect $enable
-      [$this findITerm SCE] connect $test
-      [$this findITerm GCLK] connect $this_net
-      $this setPlacementStatus PLACED
-      incr gate_copies
-    }
-    $this_net setSigType CLOCK
-    set middles {}
-    set buffer_number 0
-    foreach group [lrange $groups $first [expr {$first + $clock_gate_max_loads - 1}]] {
-      incr buffer_number
-      set buffer [new_cell $gate_buffer_master "[$this getName]_buffer$buffer_number"]
-      set buffer_net [odb::dbNet_create $block "[$this_net getName]_buffer$buffer_number"]
-      $buffer_net setSigType CLOCK
-      [$buffer findITerm A] connect $this_net
-      [$buffer findITerm X] connect $buffer_net
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $buffer_net
-      }
-      set middle [middle_of $group]
-      $buffer setLocation {*}$middle
-      $buffer setPlacementStatus PLACED
-      lappend middles $middle
-      incr gate_buffers
-    }
-    $this setLocation {*}[middle_of $middles]
-  }
-}
-puts "clock gates: [llength $gates] with $gate_copies copies, driving $gate_buffers buffers of $clock_gate_buffer"
-
 # the blank strip between the macro bands, and the macro columns
 set strip_ly 1e9
 set strip_uy -1e9
@@ -287,17 +178,10 @@ if {$strip_ly >= $strip_uy} {
   error "no blank strip found around y $strip_y"
 }
 
-# registers and gates to the tap of their region
-set moved 0
-foreach iterm [$clk_net getITerms] {
-  set inst [$iterm getInst]
-  if {[lsearch $trunk_cells $inst] >= 0} continue
-  if {[[$inst getMaster] isBlock]} {
-    error "[$inst getName] is still on clk"
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+# the tap of a point: its region's, or the strip's between a column's macros
+proc tap_at {x y} {
+  global region_w region_h taps strip_taps clock_tap_columns clock_tap_rows
+  global strip_west_lx strip_west_ux strip_east_lx strip_east_ux strip_ly strip_uy
   set column [expr {min($clock_tap_columns - 1, int($x / $region_w))}]
   set row [expr {min($clock_tap_rows - 1, int($y / $region_h))}]
   set tap [dict get $taps [list $column $row]]
@@ -306,6 +190,110 @@ foreach iterm [$clk_net getITerms] {
       set tap [dict get $strip_taps $side]
     }
   }
+  return $tap
+}
+proc inst_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+proc new_cell {master name} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return $inst
+}
+
+# Clock gates
+# The tree builder builds the branch behind each clock gate, with the gate's
+# registers as its sinks, and balances it against the rest of its tap's tree.
+# A gate's registers are split by tap region, and then in two along the
+# longer side of their box until each group has at most
+# clock_gate_max_registers registers within clock_gate_max_spread um
+# (half-perimeter), so that no branch crosses a region and none is deeper
+# than a leaf buffer below a buffer below the gate. Each group after the
+# first gets a copy of the gate, taking the same clock, enable and scan
+# enable; every gate stands at the middle of its registers. The sign-off's
+# proof of the final netlist against the synthesized one covers each copy,
+# since it matches every register's clock.
+proc split_groups {loads limit reach} {
+  # loads: {x y iterm} in um
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $dx + $dy <= $reach} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $loads]
+  set first [expr {[llength $loads] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $reach] \
+                 [split_groups [lrange $sorted $first end] $limit $reach]]
+}
+set gate_copies 0
+set gate_nets {}
+set gates [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $::env(CLOCK_GATE_CELL)]
+foreach entry $gates {
+  set gate [lindex $entry 0]
+  set out [[$gate findITerm GCLK] getNet]
+  set by_tap [dict create]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [inst_centre [$iterm getInst]] x y
+    dict lappend by_tap [tap_at $x $y] [list $x $y $iterm]
+  }
+  set groups {}
+  dict for {tap loads} $by_tap {
+    lappend groups {*}[split_groups $loads $clock_gate_max_registers $clock_gate_max_spread]
+  }
+  set clock_in [[$gate findITerm CLK] getNet]
+  set enable [[$gate findITerm GATE] getNet]
+  set test [[$gate findITerm SCE] getNet]
+  set number 0
+  foreach group $groups {
+    set loads [lmap load $group {lindex $load 2}]
+    if {$number == 0} {
+      set this $gate
+      set this_net $out
+    } else {
+      set this [new_cell [$gate getMaster] "[$gate getName]_copy$number"]
+      set this_net [odb::dbNet_create $block "[$out getName]_copy$number"]
+      [$this findITerm CLK] connect $clock_in
+      [$this findITerm GATE] connect $enable
+      [$this findITerm SCE] connect $test
+      [$this findITerm GCLK] connect $this_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $this_net
+      }
+      incr gate_copies
+    }
+    incr number
+    $this_net setSigType CLOCK
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [inst_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $this setLocation [expr {round($sum_x / [llength $loads] * $dbu)}] [expr {round($sum_y / [llength $loads] * $dbu)}]
+    $this setPlacementStatus PLACED
+    lappend gate_nets $this_net
+  }
+}
+puts "clock gates: [llength $gates] with $gate_copies copies, at most $clock_gate_max_registers registers a gate"
+
+# registers and gates to the tap of their region
+set moved 0
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch $trunk_cells $inst] >= 0} continue
+  if {[[$inst getMaster] isBlock]} {
+    error "[$inst getName] is still on clk"
+  }
+  set tap [tap_at {*}[inst_centre $inst]]
   $iterm disconnect
   $iterm connect $tap
   incr moved
@@ -327,14 +315,146 @@ set_net_routing -layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$ne
 set_dont_touch [get_nets [lmap net $trunk_only {$net getName}]]
 
 # trees
-# From each tap and from rec_clk, of buffers of drive 2 or more. The clock
-# gates and their buffers stand as placed above and get no tree.
-set tree_nets [concat [lmap net $tap_nets {$net getName}] rec_clk]
+# In two passes, of buffers of drive 2 or more. The first builds the branch
+# behind each clock gate, with the gate's registers as its sinks. The second
+# builds the trees from each tap and from rec_clk; the tree builder counts
+# the time behind each gate's clock pin, so that the tap's tree balances the
+# registers behind the gates against the others, and not the gates' pins.
 # The kit's fanout limit of 8 holds on clock nets too.
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_buffers -no_inverters \
-  -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
-  -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_max_skew -no_gate_clones -no_tree_balance
+# The tree builder sizes its cells by load beyond -buf_list; the cells that
+# clock_tree_barred names are barred while it builds (drive 16, banned by the
+# kit update, and drive 1).
+proc build_trees {nets} {
+  global clock_tree_buffers clock_max_slew clock_cluster_size clock_buffer_distance clock_max_skew
+  global clock_tree_barred
+  set_dont_use $clock_tree_barred
+  clock_tree_synthesis -clk_nets $nets -buf_list $clock_tree_buffers -no_inverters \
+    -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
+    -distance_between_buffers $clock_buffer_distance \
+    -max_skew $clock_max_skew -no_gate_clones -no_tree_balance
+  unset_dont_use $clock_tree_barred
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+# Gates behind other gates: a gate's nesting level is 0 if no gate lies
+# behind it, else one more than the deepest gate that it drives. The branches
+# are built from level 0 up, so that each branch is built with the time
+# behind the gates that it drives already standing.
+proc gate_level {net} {
+  global gate_level_of
+  if {[dict exists $gate_level_of [$net getName]]} {
+    return [dict get $gate_level_of [$net getName]]
+  }
+  set level 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+      set inner [[[$iterm getInst] findITerm GCLK] getNet]
+      set level [expr {max($level, [gate_level $inner] + 1)}]
+    }
+  }
+  dict set gate_level_of [$net getName] $level
+  return $level
+}
+set gate_level_of [dict create]
+set by_level [dict create]
+foreach net $gate_nets {
+  dict lappend by_level [gate_level $net] $net
+}
+
+# A gate's direct load
+# The kit's only gate, of drive 1, keeps the sign-off's 150 ps clock edge up
+# to about clock_gate_max_load fF (specification, section "Release 1.2").
+# Before its branch is built, a gate whose direct load, with its wire's
+# capacitance raised by clock_gate_wire_factor for the kit update, is above
+# that gets one buffer of clock_gate_leaf_buffer at the middle of its loads,
+# which drives what the gate drove; the branch is built from that buffer,
+# which is the group's leaf driver where it drives the registers itself.
+# Once the trees stand, no gate may drive more.
+proc net_load {net_name} {
+  # pin and wire capacitance of a net at the slow corner, in fF
+  with_output_to_variable text [list report_net -digits 5 $net_name]
+  if {![regexp {Pin capacitance:\s*([0-9.]+(?:[eE][-+]?[0-9]+)?)(?:-([0-9.]+(?:[eE][-+]?[0-9]+)?))?} $text -> pin_low pin_high] \
+      || ![regexp {Wire capacitance:\s*([0-9.]+(?:[eE][-+]?[0-9]+)?)(?:-([0-9.]+(?:[eE][-+]?[0-9]+)?))?} $text -> wire_low wire_high]} {
+    error "report_net gave no capacitance for $net_name:\n$text"
+  }
+  if {$pin_high eq ""} { set pin_high $pin_low }
+  if {$wire_high eq ""} { set wire_high $wire_low }
+  # report_net gives picofarads
+  list [expr {$pin_high * 1000.0}] [expr {$wire_high * 1000.0}]
+}
+set leaf_master [[ord::get_db] findMaster $clock_gate_leaf_buffer]
+set gate_leaf_buffers 0
+set gate_loads {}
+proc bound_gate_loads {nets} {
+  # returns the nets to build the branches on: the gate's, or its buffer's
+  global block dbu leaf_master gate_leaf_buffers gate_loads clock_gate_max_load clock_gate_wire_factor
+  set roots {}
+  foreach net $nets {
+    lassign [net_load [$net getName]] pins wire
+    set load [expr {$pins + $clock_gate_wire_factor * $wire}]
+    lappend gate_loads $load
+    if {$load <= $clock_gate_max_load} {
+      lappend roots $net
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads $iterm
+      lassign [inst_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [new_cell $leaf_master "[$driver getName]_leaf"]
+    set leaf_net [odb::dbNet_create $block "[$net getName]_leaf"]
+    $leaf_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    $buffer setLocation [expr {round($sum_x / [llength $loads] * $dbu)}] [expr {round($sum_y / [llength $loads] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr gate_leaf_buffers
+    lappend roots $leaf_net
+  }
+  return $roots
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach level [lsort -integer [dict keys $by_level]] {
+  set nets [dict get $by_level $level]
+  set roots [bound_gate_loads $nets]
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock gates at nesting level $level: [llength $nets]"
+  build_trees [lmap net $roots {$net getName}]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+set gate_loads [lsort -real $gate_loads]
+puts [format "clock gates' direct loads before the trees: %.1f to %.1f fF; %d over %.1f fF drive a leaf buffer of %s" \
+  [lindex $gate_loads 0] [lindex $gate_loads end] $gate_leaf_buffers $clock_gate_max_load $clock_gate_leaf_buffer]
+# the load that each gate drives itself once the trees stand
+set gate_loads {}
+foreach net $gate_nets {
+  lassign [net_load [$net getName]] pins wire
+  set load [expr {$pins + $clock_gate_wire_factor * $wire}]
+  lappend gate_loads $load
+  if {$load > $clock_gate_max_load} {
+    error [format "clock gate %s drives %.1f fF once the trees stand, over %.1f fF" \
+      [[[$net getFirstOutput] getInst] getName] $load $clock_gate_max_load]
+  }
+}
+set gate_loads [lsort -real $gate_loads]
+puts [format "clock gates' direct loads with the trees: %.1f to %.1f fF" [lindex $gate_loads 0] [lindex $gate_loads end]]
+
+build_trees [concat [lmap net $tap_nets {$net getName}] rec_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

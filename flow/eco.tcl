@@ -102,12 +102,257 @@ dict for {cell names} $banned {
   puts "replaced [llength $names] $cell by $replacement"
 }
 
+# Tap balance after the resize
+# The in-place resize slows the far taps more than the near ones (design
+# review, RV-8). On the extracted wires of the frozen layout, with the
+# updated kit, each tap's mean register arrival at the slow corner is taken
+# from a sample of its registers. Each tap may take one change: a buffer of
+# eco_tap_pads put in front of its cell, its cell or the last buffer in front
+# of it resized within eco_tap_sizes, or that buffer taken out. The changes
+# are chosen together, for the aim that leaves the taps' means nearest each
+# other; a tap within eco_tap_window of the aim is left. That is one cell at
+# most a tap, before hold repair.
+source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
+source flow/sram_feeds.tcl
+proc tap_registers {tap_net} {
+  # register clock pins below a tap, through buffers and gates
+  set found {}
+  set frontier [list $tap_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] || [$master getName] eq $::env(CLOCK_GATE_CELL)} {
+          if {[$master getName] eq $::env(CLOCK_GATE_CELL) && [[$iterm getMTerm] getName] ne "CLK"} continue
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } else {
+          lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+proc sample_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival_at $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+# the buffer right in front of a tap cell that a tap balance put there, or ""
+proc tap_last_pad {tap} {
+  global block
+  set feed [[[$block findInst $tap] findITerm A] getNet]
+  set driver [[$feed getFirstOutput] getInst]
+  if {[string match "${tap}_delay*" [$driver getName]] || [string match "${tap}_trim*" [$driver getName]] \
+      || [string match "${tap}_eco_pad*" [$driver getName]]} {
+    return [$driver getName]
+  }
+  return ""
+}
+proc held_resize {name master} {
+  global block
+  set inst [$block findInst $name]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {![replace_cell $name $master]} {
+    error "$name could not take $master"
+  }
+  $inst setDoNotTouch $held
+}
+proc tap_pad {tap master} {
+  global block
+  set tap_cell [$block findInst $tap]
+  set input [$tap_cell findITerm A]
+  set feed [$input getNet]
+  set name "${tap}_eco_pad"
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  set held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  $tap_cell setDoNotTouch 0
+  $input disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm X] connect $net
+  [$pad findITerm VDD] connect [$block findNet VDD]
+  [$pad findITerm VSS] connect [$block findNet VSS]
+  $input connect $net
+  $feed setDoNotTouch $held
+  $tap_cell setDoNotTouch 1
+  $pad setLocation {*}[$tap_cell getLocation]
+  $pad setPlacementStatus PLACED
+}
+proc tap_remove_last {tap} {
+  # the tap cell is fed from the input net of the buffer in front of it
+  global block
+  set inst [$block findInst [tap_last_pad $tap]]
+  set tap_cell [$block findInst $tap]
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  set out [[$inst findITerm X] getNet]
+  set master [[$inst getMaster] getName]
+  set location [$inst getLocation]
+  set tap_input [$tap_cell findITerm A]
+  set held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  $out setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $tap_cell setDoNotTouch 0
+  $tap_input disconnect
+  $input disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  $tap_input connect $feed
+  $feed setDoNotTouch $held
+  $tap_cell setDoNotTouch 1
+  return [list $master $location]
+}
+proc tap_options {tap late} {
+  global block eco_tap_pads eco_tap_sizes
+  set options {}
+  set last [tap_last_pad $tap]
+  if {$late} {
+    if {$last ne ""} {
+      lappend options [list remove $last]
+      set index [lsearch $eco_tap_sizes [[[$block findInst $last] getMaster] getName]]
+      if {$index >= 0 && $index + 1 < [llength $eco_tap_sizes]} {
+        lappend options [list resize $last [lindex $eco_tap_sizes [expr {$index + 1}]]]
+      }
+    }
+  } else {
+    foreach pad $eco_tap_pads {
+      lappend options [list pad $tap $pad]
+    }
+    foreach name [concat [list $tap] [expr {$last ne "" ? [list $last] : {}}]] {
+      set index [lsearch $eco_tap_sizes [[[$block findInst $name] getMaster] getName]]
+      if {$index > 0} {
+        lappend options [list resize $name [lindex $eco_tap_sizes [expr {$index - 1}]]]
+      }
+    }
+  }
+  return $options
+}
+# applies a change and returns the one that takes it back
+proc tap_apply {tap option} {
+  global block
+  lassign $option kind name master
+  switch $kind {
+    pad {
+      tap_pad $tap $master
+      return [list remove "${tap}_eco_pad"]
+    }
+    remove {
+      lassign [tap_remove_last $tap] old_master location
+      return [list restore $name $old_master]
+    }
+    restore {
+      # a buffer of the old master in front of the tap cell, under its old name
+      tap_pad $tap $master
+      [$block findInst "${tap}_eco_pad"] rename $name
+      [[[$block findInst $name] findITerm X] getNet] rename "${name}_clk"
+      return [list remove $name]
+    }
+    resize {
+      set old [[[$block findInst $name] getMaster] getName]
+      held_resize $name $master
+      return [list resize $name $old]
+    }
+  }
+}
+set tap_samples [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_tap_(strip_(west|east)|[0-9]+_[0-9]+)$} [$inst getName]]} continue
+  set pins [tap_registers [[$inst findITerm X] getNet]]
+  set step [expr {max(1, [llength $pins] / $eco_tap_sample)}]
+  set sample {}
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    lappend sample [lindex $pins $i]
+  }
+  dict set tap_samples [$inst getName] $sample
+}
+proc tap_mean_table {} {
+  global tap_samples tap_means
+  set tap_means [dict create]
+  dict for {tap sample} $tap_samples {
+    dict set tap_means $tap [sample_mean $sample]
+  }
+  return [join [lmap {tap mean} $tap_means {format "%s %.3f" $tap $mean}] ", "]
+}
+# Each tap's means under each change open to it, tried on the timer one at a
+# time; then the aim, among the taps' means and the means that their changes
+# give, for which the taps' best choices leave the least spread between
+# them, the fewest changes breaking a tie.
+puts "eco taps after the resize: [tap_mean_table]"
+set choices [dict create]
+dict for {tap mean} $tap_means {
+  set sample [dict get $tap_samples $tap]
+  set list [list [list none $mean]]
+  foreach late {0 1} {
+    foreach option [tap_options $tap $late] {
+      set undo [tap_apply $tap $option]
+      lappend list [list $option [sample_mean $sample]]
+      tap_apply $tap $undo
+    }
+  }
+  dict set choices $tap $list
+}
+set best_aim ""
+foreach aim [lsort -real -unique [concat {*}[lmap {tap list} $choices {lmap choice $list {lindex $choice 1}}]]] {
+  set picks [dict create]
+  set changes 0
+  dict for {tap list} $choices {
+    # the choice nearest the aim; no change where that is within the window
+    set pick [lindex $list 0]
+    if {abs([lindex $pick 1] - $aim) > $eco_tap_window} {
+      foreach choice $list {
+        if {abs([lindex $choice 1] - $aim) < abs([lindex $pick 1] - $aim) - 0.005} {
+          set pick $choice
+        }
+      }
+    }
+    if {[lindex $pick 0] ne "none"} {
+      incr changes
+    }
+    dict set picks $tap $pick
+  }
+  set means [lmap {tap pick} $picks {lindex $pick 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+  if {$best_aim eq "" || $spread < $best_spread - 0.001 || (abs($spread - $best_spread) <= 0.001 && $changes < $best_changes)} {
+    set best_aim $aim
+    set best_spread $spread
+    set best_changes $changes
+    set best_picks $picks
+  }
+}
+puts [format "eco tap aim %.3f ns: taps' means within %.3f ns with %d changes" $best_aim $best_spread $best_changes]
+set taps_changed 0
+dict for {tap pick} $best_picks {
+  lassign $pick option mean
+  if {$option eq "none"} continue
+  tap_apply $tap $option
+  incr taps_changed
+  puts [format "eco tap %s: %.3f ns, %s, %.3f ns" $tap [dict get $tap_means $tap] $option $mean]
+}
+puts "eco taps after the balance: [tap_mean_table]"
+puts "eco: taps_balanced $taps_changed"
+
 # repair
 # Fillers make way for new cells, and are put back where they still fit.
 remove_fillers
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # SRAM clock leads on the updated kit
 # An SRAM whose lead the update takes out of the window (on the placement
@@ -280,8 +525,16 @@ foreach inst [$block getInsts] {
 # changes
 set legal_count [expr {[dict size $frozen] - $banned_count - [llength $removed]}]
 set moved_share [expr {100.0 * [llength $moved] / $legal_count}]
+set hold_added 0
+foreach name $added {
+  if {[regexp {^hold[0-9]+$} $name]} {
+    incr hold_added
+  }
+}
 set changes [open $eco_dir/eco_changes.txt w]
 foreach line [list \
+  "taps_balanced $taps_changed" \
+  "hold_cells_added $hold_added" \
   "banned_before $banned_count" \
   "banned_after $banned_after" \
   "replaced $banned_count" \

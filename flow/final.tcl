@@ -1,6 +1,6 @@
 # Final layout, netlist and reports
 
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/5_3_trim.odb
 source flow/setup.tcl
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1

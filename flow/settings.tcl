@@ -90,19 +90,29 @@ set clock_trunk_layers Metal4-Metal5
 set clock_trunk_spacing {Metal4:Metal5 *2}
 # cells of the trees below the taps: no drive 1 above the leaves, none at all
 set clock_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_tree_barred {sg13g2_buf_16 sg13g2_inv_16 sg13g2_buf_1 sg13g2_inv_1}
 # buffers that delay the early taps to the latest tap's mean arrival
 set clock_balance_buffer sg13g2_buf_8
 # slew that the trees aim at on their nets, slow corner (ns)
-set clock_max_slew 0.25
+# (release 1.2: 0.15 ns, where 0.25 ns gave a mean insertion delay 0.07 ns
+# later on the clock-tree stage's estimates)
+set clock_max_slew 0.15
 # Sinks of a leaf buffer: the kit's fanout limit is 8; at 6 the trees from
 # the taps came out 0.19 ns earlier on the mean than at 8, for 260 fewer cells
 set clock_cluster_size 6
-# clock gates: loads of a gate and of each of its buffers, the half-perimeter
-# of the box of a buffer's flops (um), and the buffer
-set clock_gate_max_loads 8
-set clock_gate_max_spread 150.0
-set clock_gate_buffer sg13g2_buf_4
-set clock_buffer_distance 150.0
+# the most capacitance that a clock gate drives itself (fF), with its wire's
+# raised by the kit update's factor, and the buffer that it drives above
+# that (specification, section "Release 1.2")
+set clock_gate_max_load 20.0
+# registers behind one gate or copy, and the half-perimeter of their box (um)
+set clock_gate_max_registers 48
+set clock_gate_max_spread 300.0
+set clock_gate_wire_factor 1.1
+set clock_gate_leaf_buffer sg13g2_buf_4
+# the longest wire between two cells of a tap's tree (um): release 1.2 takes
+# 450, where 150 and 300 strung repeaters over the 955 um regions and gave a
+# mean insertion delay 0.29 and 0.07 ns later on the stage's estimates
+set clock_buffer_distance 450.0
 set clock_max_skew 0.2
 # SRAM clock lead at the slow corner, against the registers that drive each
 # SRAM's A_DIN and A_ADDR: the specification's window (ns), and the aim
@@ -122,4 +132,39 @@ set sram_lead_estimate_bias 0.04
 set sram_buffer_estimate 0.15
 set hold_margin 0.05
 set sram_clock_buffer sg13g2_buf_8
+# Trim of the register arrivals on the routed database (flow/clock_trim.tcl):
+# groups whose mean lies more than the window (ns) from the median of all
+# registers are moved; the leaf sizes that a group's buffer may take, the
+# buffers that may pad a group (drive 2 and 4, about 0.10 to 0.15 ns a step;
+# no delay cells), the most rounds, and the SRAM leads outside which an SRAM
+# is fed again, inside the specification's window so that the routing of the
+# changes keeps them in it (specification, section "Release 1.2")
+set clock_trim_window 0.06
+set clock_trim_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_trim_pads {sg13g2_buf_2 sg13g2_buf_4}
+set clock_trim_rounds 3
+# the spread (ns) at which no further round is made: the 0.25 ns aim less a
+# reserve for the sign-off's own measure and the hold repair's routing
+set clock_trim_spread 0.18
+# SRAM feeds tried, and the delay of an unrouted stub (ns a micron)
+set clock_trim_feed_trials 6
+set clock_trim_stub_delay 0.00001
+# taps: registers sampled a tap, the window (ns) from the median within which
+# a tap is left, and the buffers that may pad a tap
+set clock_trim_tap_sample 40
+# every this many registers give the median that the trim aims at
+set clock_trim_sample 10
+set clock_trim_tap_window 0.03
+set clock_trim_tap_pads {sg13g2_buf_4 sg13g2_buf_8}
+set clock_trim_lead_window {1.00 1.09}
+# ECO tap balance after the trunk's resize: registers sampled a tap, the
+# window (ns) from the median of the taps' means within which a tap is left,
+# the buffers that may pad a tap and the sizes that a tap cell or the buffer
+# in front of it may take (design review, RV-8)
+set eco_tap_sample 100
+set eco_tap_window 0.02
+set eco_tap_pads {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set eco_tap_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# hold margin of the ECO's repair (ns), which times extracted wires
+set eco_hold_margin 0.02
 

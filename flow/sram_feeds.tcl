@@ -14,9 +14,11 @@ proc arrival_at {pin_name} {
   error "no rising arrival of clk at $pin_name"
 }
 
-# Tree drivers that may feed an SRAM, with their place and arrival. Only the
-# trees below the taps feed SRAMs, so that the trunk's nets, held from the
-# repairs, keep the loads that they were built for.
+# Clock drivers that may feed an SRAM, with their place and arrival: the
+# trunk's nodes and tap nets as well as the trees below the taps, so that a
+# feed can give the lead against registers at the insertion aim
+# (specification, section "Release 1.2"). A trunk net takes the feed within
+# the kit's fanout limit of 8.
 proc collect_tree_drivers {} {
   global tree_drivers
   set block [ord::get_db_block]
@@ -24,7 +26,8 @@ proc collect_tree_drivers {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || ![regexp {^sg13g2_(buf|inv)_} [$master getName] -> kind]} continue
-    if {[regexp {^clk_(trunk|tap)_} [$inst getName]]} continue
+    # an SRAM's own clock buffer feeds no other SRAM
+    if {[string match "*_clock_buffer" [$inst getName]]} continue
     set output_name [dict get {buf X inv Y} $kind]
     set output [$inst findITerm $output_name]
     set net [$output getNet]

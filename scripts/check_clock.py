@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds the built clock trees to the plan: the SRAMs' lead, skew and insertion
 delay from the final stage's figures, and, given the final netlist, the levels
-of the clk tree and its buffers and inverters by drive strength and level."""
+of the clk tree, its buffers and inverters by drive strength and level, and
+the hold cells; given the ECO's change list, the hold cells that it added."""
 
 import argparse
 import collections
@@ -12,11 +13,14 @@ import sys
 
 CLOCKS = {"clk": 9.708, "rec_clk": 20.0}
 # Register skew at the slow corner, as a share of the period, and for clk the
-# specification's release 1.1 aims: skew, mean insertion delay and levels
+# specification's aims: skew (release 1.2: 0.25 ns frozen, 0.30 ns after the
+# ECO, given by --skew-ns), mean insertion delay and levels
 SKEW_SHARE = 0.05
 CLK_SKEW_NS = 0.25
 CLK_MEAN_LATENCY_NS = 2.5
 CLK_LEVELS = 25
+# hold cells: laypnr names those of hold repair hold<n>
+HOLD_CELL = re.compile(r"^\s*sg13g2_\w+\s+(hold\d+)\s*\(", re.M)
 
 
 def read_settings(path, names):
@@ -40,6 +44,12 @@ def main():
                         "check_clock:NAME:ITEM there is reported OPEN and does not fail the check")
     parser.add_argument("--name", default="moco", help="the configuration's name in the pending rows")
     parser.add_argument("--lib", action="append", default=[], help="Liberty of the cells and macros, with --netlist")
+    parser.add_argument("--skew-ns", type=float, default=CLK_SKEW_NS, help="clk register skew aim")
+    parser.add_argument("--no-latency", action="store_true", help="no insertion-delay aim (the ECO layout)")
+    parser.add_argument("--hold-cells-max", type=int, help="most hold cells in the netlist given")
+    parser.add_argument("--eco-changes", help="the ECO's change list, whose hold_cells_added is held "
+                        "to --eco-hold-cells-max")
+    parser.add_argument("--eco-hold-cells-max", type=int)
     args = parser.parse_args()
     settings = read_settings(args.settings, ["sram_lead_window"])
 
@@ -83,11 +93,11 @@ def main():
             continue
         count, early, mean, late = (figures[key] for key in keys)
         skew = late - early
-        limit = CLK_SKEW_NS if clock == "clk" else SKEW_SHARE * period
+        limit = args.skew_ns if clock == "clk" else SKEW_SHARE * period
         check("%s_skew" % clock, count > 0 and skew <= limit,
               "%d registers, insertion delay %.3f to %.3f ns (mean %.3f), skew %.3f ns against %.3f ns"
               % (count, early, late, mean, skew, limit))
-        if clock == "clk":
+        if clock == "clk" and not args.no_latency:
             check("clk_latency", mean <= CLK_MEAN_LATENCY_NS,
                   "mean insertion delay %.3f ns against %.2f ns" % (mean, CLK_MEAN_LATENCY_NS))
 
@@ -100,6 +110,21 @@ def main():
 
     if args.netlist:
         tree_levels(args.netlist, args.lib, check)
+        if args.hold_cells_max is not None:
+            holds = HOLD_CELL.findall(open(args.netlist).read())
+            check("hold_cells", len(holds) <= args.hold_cells_max,
+                  "%d hold cells in %s, at most %d" % (len(holds), args.netlist, args.hold_cells_max))
+    if args.eco_changes:
+        added = None
+        for line in open(args.eco_changes):
+            words = line.split()
+            if len(words) == 2 and words[0] == "hold_cells_added":
+                added = int(words[1])
+        if added is None or args.eco_hold_cells_max is None:
+            check("eco_hold_cells", False, "no hold_cells_added in %s, or no --eco-hold-cells-max" % args.eco_changes)
+        else:
+            check("eco_hold_cells", added <= args.eco_hold_cells_max,
+                  "%d hold cells added by the ECO, at most %d" % (added, args.eco_hold_cells_max))
     stale = [key for key in pending if key.startswith("check_clock:%s:" % args.name) and key not in open_items]
     for key in stale:
         print("FAIL pending: %s is listed, but nothing fails under it" % key)

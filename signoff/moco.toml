@@ -21,19 +21,20 @@ built = "$results/views/moco_*_pins.txt"
 committed = "views/moco_frozen_sha256.txt"
 built = "$results/views/moco_frozen_sha256.txt"
 
-# Release 1.1 aims of the specification (section "Release 1.1: power
-# recovery and cell-count reduction"), as goals of the frozen layout
+# Release 1.2 aims of the specification (section "Release 1.2: clock tree
+# balanced through the gates"), as goals of the frozen layout; the clock
+# check and the size account hold the aims that the command does not measure
 [[goal]]
 figure = "synth_cells"             # synthesized cells
 max = 42000
 
 [[goal]]
-figure = "placed_cells"            # routed standard cells
-max = 50000
+figure = "placed_cells"            # routed standard cells, release 1.1's count
+max = 54115
 
 [[goal]]
-figure = "power_mw"                # at the workload, typical corner, same activity source as release 1.0
-max = 34.1
+figure = "power_mw"                # at the workload, typical corner: release 1.1's 24.27 mW plus 2%
+max = 24.75
 
 [[goal]]
 figure = "clock_latency_ns"        # clk mean insertion delay, slow corner

@@ -115,3 +115,10 @@ driver = "sg13g2_buf_4"
 figure = "legal_cells_moved_pct"
 value = "100.0 * cells_moved / (placed_cells - cells_added - cells_resized)"
 max = 5
+
+# Release 1.2 aim of the specification for the ECO layout: register skew at
+# the slow corner (section "Release 1.2: clock tree balanced through the
+# gates"); the clock check holds the hold cells that the ECO adds
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.30
