@@ -646,7 +646,10 @@ of their own, fed from the net whose arrival gave a lead of about 0.9 ns
 a designed trunk with taps by region, puts every clock gate behind buffers
 at its flops, and feeds each SRAM clock pin by itself for a lead of 0.95 to
 1.10 ns over its own registers; section "Release 1.1" gives the design and
-its derivation.
+its derivation. Release 1.2 keeps the trunk, has the tree builder build the
+branches behind the clock gates on the registers themselves, feeds the SRAMs
+from the trunk and tap nets, and trims the arrivals on the routed database
+(section "Release 1.2").
 
 The macros' input hold times are large (A_DIN 1.0 ns and A_ADDR 0.85 ns at
 the slow corner), and the lead clears hold at their inputs with few delay
@@ -759,7 +762,8 @@ of the gate's flops that lie within 150 um (half-perimeter of their box). A
 gate with more groups than that is copied, each copy taking the same clock,
 enable and scan enable: the RTL's 18 gates become 88 (the binning pair-sum
 line's gate alone serves 2,304 flops). The gates and their buffers are the
-leaves of the taps' trees.
+leaves of the taps' trees. Release 1.2 replaces these buffers by branches
+that the tree builder builds (section "Release 1.2").
 
 Tie cells. Every flop has a reset pin, and the 10,288 flops without a reset
 tie it high; the SRAMs' unused and test pins are tied too. The floorplan
@@ -825,6 +829,135 @@ router finished without violations. A placement density of 0.50 in place of
 insertion 3.52 and 3.27 ns against 2.77 ns, up to 31 and 28 levels, and
 1,250 to 1,750 more cells). The density stays at 0.55 without padding; the
 area given back lies in the channels as free rows.
+
+Release 1.2
+-----------
+
+Release 1.2 balances the ``clk`` network on the registers' arrivals, through
+the clock gates, and changes nothing else: the function, the RTL at the
+freeze, the testbench, the outline, pins, keep-out, macro places and the
+trunk's geometry stay as in release 1.1, and the neighbours' pin orders do
+not change. Release 1.1's frozen layout showed a register skew of 0.786 ns
+in the sign-off's clocks check at a mean insertion delay of 2.893 ns, and
+877 hold cells (694 more in its ECO): its tap trees were built with the tap
+nets alone listed to the tree builder, which left every gate and its
+hand-placed ``sg13g2_buf_4`` cells standing and balanced the gates' clock
+pins, not the registers behind them.
+
+Aims, at the slow corner unless stated: register skew (``clock_skew_ns``)
+at most 0.25 ns frozen and 0.30 ns after the ECO; mean ``clk`` insertion
+delay (``clock_latency_ns``) at most 2.5 ns frozen; at most 500 hold cells
+in the frozen layout and at most 200 added by the ECO; at most 25 levels
+from the pin to a register and no drive-1 buffer or inverter above the leaf
+level; each SRAM's lead 0.95 to 1.10 ns against its own registers at both
+layouts; power at the workload at most 24.75 mW (release 1.1's 24.27 mW
+plus 2%); at most 54,115 routed standard cells (release 1.1's count); at
+most 42,000 synthesized cells. Every target and limit of release 1.0 holds
+at both layouts. The sign-off measures skew, insertion delay, power and the
+cell counts as goals; the clock check holds the levels, drive strengths,
+SRAM leads and hold cells.
+
+Routed cells. Release 1.1's aim of 50,000 routed cells lay below the floor
+that its own record derives for the synthesized netlist of 41,454 cells:
+4,571 repeaters for the fanout limit of 8, 3,528 tie cells under the
+placer's tie rule and about 1,330 leaf buffers for 10,644 registers at 8
+sinks come to 41,454 + 4,571 + 3,528 + 1,330 = 50,883 cells before any
+setup or hold cell. That miss stays in release 1.1's record as it stands;
+release 1.2 holds the count at release 1.1's 54,115 and does not add to it.
+
+Clock gates in the tree. The tree builder builds the branch behind each
+gate with the gate's registers as its sinks (flow/clock_tree.tcl). A gate's
+registers are split by the tap region they lie in, and then in two along
+the longer side of their box until each group has at most 48 registers
+within 300 um (half-perimeter); each group after the first gets a copy of
+the gate with the same clock, enable and scan enable, standing at the middle
+of its registers. 48 registers are six leaf buffers of at most 6 sinks each,
+two levels below the gate's buffer, so that no gated branch is deeper than
+the tap tree has to match. The sign-off's proof of the final netlist against
+the synthesized one matches every register's clock, so it covers each copy.
+The RTL's own gates (``u_correlator.go_gate``, the field unit's gates) are
+treated like the inferred ones. The branches are built in order of nesting,
+a gate behind another gate first, and then the tap trees, so that each tree
+is built with the delay behind the gates that it drives already standing and
+balances the registers behind them against the free ones. While the trees
+are built, cells of drive 16 (banned by the kit update) and drive 1 are
+barred, since the tree builder sizes its cells by load beyond its list.
+
+Load of a clock gate (design review, RV-5). ``sg13g2_slgcp_1``, the kit's
+only gate, gives a 0.163 ns edge into 23.4 fF at the slow corner and about
+0.150 ns into 21 fF. A flop's clock pin is 2.75 fF, so five flops are
+13.7 fF, and 20 fF leaves 6.3 fF of wire, 5.7 fF before the kit update's
+10% (0.145 fF/um: 40 um). A gate drives its load itself only where pins and
+wire, the wire's capacitance raised 10%, come to at most 20 fF; above that
+it drives one ``sg13g2_buf_4`` (3.5 fF of input) at the middle of its
+registers, put in before its branch is built, which is the group's leaf
+driver or the root of its branch. The stage stops if any gate drives more
+than 20 fF once the trees stand.
+
+Tap trees. Each tap's tree is built with a slew aim of 0.15 ns and up to
+450 um of wire between two of its cells. With 150 um, repeaters were strung
+over the 955 um regions, and the mean insertion delay on the stage's
+estimates was 0.29 ns later (run records, release 1.2); a slew aim of
+0.25 ns made it 0.07 ns later.
+
+Tap balance. The taps are balanced on their registers' mean arrivals at the
+clock-tree stage: each tap earlier than the latest gets ``sg13g2_buf_8``
+cells in front of its tap cell (one adds about 0.1 ns). The latest tap's
+mean, and so the insertion delay, is set by the deepest tap tree; with the
+trees above, it lies below the 2.5 ns aim. On extracted wires the taps'
+means differ from the estimates' by up to 0.15 ns, which the trim stage
+corrects.
+
+SRAM clock feeds (design review, RV-4). With the taps near 1.2 to 1.7 ns
+and the registers near 2.2 ns, a lead of 0.95 to 1.10 ns asks for an
+SRAM clock pin at 1.1 to 1.25 ns. A feed below a tap's tree (at least
+0.15 ns more than the tap) would come too late, so each SRAM's
+``sg13g2_buf_8`` is fed from the trunk node or tap net whose arrival gives
+the lead; a trunk net takes a feed within the kit's fanout limit of 8. An
+SRAM's own clock buffer is never offered as a feed.
+
+Trim stage (flow/clock_trim.tcl, design review, RV-6 and RV-7). On the
+routed database, on extracted wires, rounds of changes bring the registers'
+arrivals nearer their median, judged on the timer's arrivals, which lie a
+constant offset (about 0.11 ns) after the sign-off procedure's:
+
+- taps first: a tap whose sampled mean lies more than 0.03 ns from the
+  median gets a buffer of drive 4 or 8 in front of its tap cell, or the last
+  buffer in front of it resized or taken out, whichever brings it nearest;
+- then groups, the registers of one leaf driver: a group more than 0.06 ns
+  from the median gets its leaf buffer resized within drive 2, 4 and 8, or a
+  buffer of drive 2 or 4 in front of its leaf driver (about 0.10 to 0.15 ns
+  a step). The kit's delay cells, whose 0.18 to 0.25 ns step is wider than
+  the SRAM window and which are of drive 1, are not used, and a clock gate
+  is never resized;
+- an SRAM whose lead, taken as the clock check takes it, leaves 1.00 to
+  1.09 ns is fed again from the clock net that brings the lead nearest
+  1.06 ns on the timer, a net that fed it before in the stage excepted;
+- the new and resized cells are legalized with the rest held, and only the
+  nets that the changes touch are routed again, then extracted.
+
+A round that does not narrow the registers' spread stops the stage with an
+error; no round is made once the spread is within 0.18 ns (the 0.25 ns aim
+less about 0.03 ns between the sign-off's measure and the clock check's, and
+the hold repair's routing) and every lead within 1.00 to 1.09 ns. Hold is
+then repaired at both corners on the extracted wires with the flow's margin
+of 0.05 ns, every net without wires is routed again, and the stage stops if
+a net is left open. The hold cells of each stage are counted in the record.
+
+ECO (design review, RV-8). The kit update bans drive 16, and the trunk's
+cells are resized in place to drive 8, which slows the far taps more than
+the near ones. After the resize, on extracted wires with the updated kit,
+each tap may take one change: a buffer of drive 2, 4 or 8 in front of its
+cell, its cell or the last buffer in front of it resized within drive 2, 4
+and 8, or that buffer taken out. Each change is tried on the timer, and the
+changes are chosen together for the aim that leaves the taps' means nearest
+each other; a tap within 0.02 ns of the aim is left. That is at most one
+cell a tap, 18 in all, inside the rule that 95% of the legal cells keep
+their place. Hold is then repaired with a margin of 0.02 ns: the ECO times
+the extracted wires of the routed layout, which the sign-off reads too,
+where the flow's 0.05 ns margin covers the estimates before routing; with
+0.05 ns the ECO padded every endpoint between 0.02 and 0.05 ns and added
+262 hold cells against the aim of 200 (run records, release 1.2).
 
 Unit interfaces
 ---------------
