@@ -148,3 +148,52 @@ flops; 25 levels at release 1.0's 78 ps a level give about 1.94 ns, inside
 2.5 ns; the 40 um blank strip at mid-height gives the trunk a Metal4 and
 Metal5 path; ``SCE`` on ``scan_en`` keeps every flop shifting; the record
 clock, the crossings and the domain resets are not touched by the change.
+
+Release 1.2 review
+------------------
+
+The specification's section "Release 1.2" was reviewed against the
+requirements, the rest of the specification and the locked limits, with
+release 1.1's sign-off figures and the kit's Liberty tables (slow corner
+1.08 V and 125 C, fast corner 1.32 V and -40 C, clock wire 0.145 fF/um).
+Five cases were shown, and the specification was fixed.
+
+.. list-table:: Review of the release 1.2 plan
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-4
+     - With the trunk kept, the taps arrive near 1.5 ns. With the registers at the 2.5 ns insertion aim, an SRAM fed by one ``sg13g2_buf_8`` below its tap (200 um and the 3.8 fF ``A_CLK`` pin, 0.15 ns at the slow corner) has a lead of at most 0.85 ns, under the 0.95 ns floor; release 1.1's feeds, 0.34 ns below the taps, would give about 0.66 ns, and at about 0.47 of the slow delay at the fast corner the worst SRAM input's hold would fall from +0.119 ns to about -0.05 ns, with up to about 590 hold cells on the eight SRAMs' data and address pins
+     - high
+     - An SRAM's clock pin is fed from the trunk node or tap net that gives the lead, and the taps are balanced on their registers' arrivals aimed at the insertion aim, so that both ask for the same arrival
+     - The clock check's lead window, each SRAM against its own registers, at both layouts; the sign-off's hold slack at the fast corner, with the worst SRAM input's hold recorded at both layouts. Run: the release sign-off at commit cd53d0e (leads 1.010 to 1.045 ns frozen, 1.005 to 1.086 ns ECO; worst SRAM input hold +0.120 ns frozen and +0.111 ns ECO at the fast corner on the flow's extraction, both at T0; hold slack passed at every corner)
+   * - RV-5
+     - ``sg13g2_slgcp_1`` gives a 0.163 ns edge into 23.4 fF at the slow corner. Eight ``sdfrbp_1`` clock pins are 22.0 fF, 0.154 ns with no wire, and with 60 um of cluster wire (8.7 fF) 0.208 ns. The edge holds only up to about 21 fF, about five flops within 50 um, and five flops on 52 um go from 0.150 to 0.155 ns with the kit update's 10% more wire capacitance. The kit's only gate cannot be resized, so a late group driven by a gate has nothing for a trim to change
+     - high
+     - A gate's load is bounded by capacitance, 20 fF with its wire's capacitance raised 10%; above it the gate drives one buffer of drive 4, which is the group's leaf driver or the root of the group's branch
+     - The clock-tree stage, which stops where a gate drives more than 20 fF once the trees stand; the sign-off's clock-edge and electrical checks at both layouts. Run: the release sign-off at commit cd53d0e (674 gates drive a buffer, every gate 3.5 to 19.6 fF once the trees stand; the sign-off's clocks and electrical checks passed on both layouts); the bound set to 3 fF stopped the stage (run records, release 1.2)
+   * - RV-6
+     - The kit's smallest delay cell, ``sg13g2_dlygate4sd1_1``, adds 0.18 to 0.25 ns at the slow corner, wider than the 0.15 ns SRAM window, so one before a group that drives an SRAM's ``A_DIN`` moves a lead of 0.95 ns to 1.13 to 1.20 ns; a leaf driver resized from ``buf_4`` to ``buf_8`` at 31 fF moves a lead of 0.97 ns to 0.92 ns. The delay cell is also of drive 1
+     - medium
+     - The trim pads with buffers of drive 2 or 4 (about 0.10 to 0.15 ns a step), uses no delay cells, and feeds again any SRAM whose lead its changes take out of 0.96 to 1.09 ns
+     - The clock check's lead window and its count of drive-1 cells above the leaves, after the trim. Run: the release sign-off at commit cd53d0e (no delay cell in the clock tree, no drive-1 cell above the leaves, leads in the window on both layouts)
+   * - RV-7
+     - Hold repair leaves paths just above zero (release 1.1: +0.058 ns). A pad of about 0.12 ns at the fast corner ahead of a group makes every path into it -0.06 ns; a leaf driver upsized from ``buf_4`` to ``buf_8`` launches the group 0.023 ns earlier and takes that from paths out of it. A trim that only re-routes its nets and re-measures timing sends these to sign-off
+     - high
+     - Hold is repaired at both corners after the trim, its nets routed again, and those cells count in the hold-cell aims
+     - The sign-off's hold slack at the fast corner in both modes, and the hold cells counted by stage in the record. Run: the release sign-off at commit cd53d0e (hold slack +0.058 ns frozen and +0.081 ns ECO in both modes; 171 hold cells: 24 at the clock-tree stage, 147 at global routing, 0 in the trim)
+   * - RV-8
+     - At the slow corner ``buf_16`` adds 0.307 ps and ``buf_8`` 0.608 ps per fF. A trunk stage with 300 um of wire and two trunk inputs goes from 23 to 39 ps of load delay after the resize, with a slower edge into the next stage, about +25 ps a loaded stage. The east taps, about nine loaded stages from the mid-west pin, move about 0.2 ns and a west tap 0.03 to 0.06 ns: about 0.15 ns of skew between taps, three times the 0.05 ns between the frozen and ECO skew aims, and about 0.07 ns at the fast corner, above release 1.1's +0.058 ns hold WNS; this fits release 1.1's ECO adding 694 hold cells
+     - medium
+     - After the resize, the ECO balances the taps again, one change a tap (a buffer in front of its cell, or its cell resized), at most 18 cells, before hold repair
+     - The ECO's sign-off clocks figures and its hold-cell count against the aim of 200. Run: the release sign-off at commit cd53d0e (8 taps changed, 69 hold cells added against 200, skew 0.230 ns against 0.30 ns by the ECO's goals)
+
+Checked and held: the trunk's geometry, the pins and the outline are
+untouched, so the pin orders rebuild unchanged; the gates' ``SCE`` stays on
+``scan_en``, so in shift every gate is open and the balanced tree serves both
+modes; the cell aim of release 1.2 is release 1.1's count, which the removed
+hand-placed gate buffers (1,373) leave room for.

@@ -4,20 +4,62 @@ Tramore-MOCO integration notes
 ``moco`` is handed to chip integration as a hard block of 2,870 x 1,910 um
 with its own clock trees, scan chains and power grid. It sits between the
 sensor interface on its west side and the trace extractor on its east side,
-and both neighbours abut it. These notes go with release 1.1 of the block,
-commit 77e1f52, and give below what it changes for the neighbours against
-release 1.0, commit 975ae89. Release 1.1's figures come from the ``make
-signoff SIGNOFF_ARGS=--release`` at commit 77e1f52 from an empty build
-folder, which signed off the ECO layout and failed the frozen layout only on
-three missed aims (the README names them); release 1.0's from the
-whole ``make signoff`` at commit aac6c66, which gave SIGNOFF PASS for the
-frozen layout and the ECO and equalled the earlier full sign-offs at commits
-f29e048 and 3215c71. To rebuild either release, check out its commit and
-run ``make signoff``. A fresh clone has no tags: each release is named by
-its commit.
+and both neighbours abut it. These notes go with release 1.2 of the block,
+commit cd53d0e, and give below what it changes for the neighbours
+against release 1.1, commit 77e1f52, and what release 1.1 changed against
+release 1.0, commit 975ae89. Release 1.2's figures come from its ``make
+signoff SIGNOFF_ARGS=--release`` from an empty build folder (the README
+names the run); release 1.1's from the same kind of run at commit 77e1f52;
+release 1.0's from the whole ``make signoff`` at commit aac6c66. To rebuild
+any release, check out its commit and run ``make signoff``. A fresh clone
+has no tags: each release is named by its commit.
 
-Release 1.1: what the neighbours see
+Release 1.2: what the neighbours see
 ------------------------------------
+
+Release 1.2 changes only the ``clk`` network below the trunk's taps and the
+stages after it. The outline (2,870 x 1,910 um), every pin's place and
+layer, the keep-out, the macro places and the TopMetal1 supply straps stay
+as in release 1.1: the pin orders in ``views/`` rebuild unchanged, and the
+abstract LEF has the same size, pins and layers; only its antenna figures
+at the pins change with the wiring inside. What changes, from the release
+sign-off (the ranges of insertion delay from the clock check in the same
+make):
+
+.. list-table:: Release 1.1 and 1.2 at the block's edge
+   :header-rows: 1
+
+   * - what
+     - release 1.1
+     - release 1.2
+   * - ``clk`` insertion delay from the pin to the registers, slow corner
+     - 2.45 to 3.20 ns (mean 2.77 ns in the clock check; 2.893 ns by the sign-off)
+     - 2.13 to 2.28 ns (mean 2.19 ns in the clock check; 2.315 ns by the sign-off)
+   * - ``clk`` insertion delay of the ECO layout for the kit update
+     - 2.79 to 3.58 ns (3.235 ns by the sign-off)
+     - 2.47 to 2.63 ns (mean 2.54 ns; 2.663 ns by the sign-off)
+   * - ``rec_clk`` insertion delay, slow corner
+     - 1.25 to 1.26 ns
+     - 1.17 to 1.20 ns
+   * - power at the workload, typical corner
+     - 24.27 mW (clock network 11.09 mW)
+     - 24.46 mW (clock network 11.25 mW)
+   * - Liberty timing models
+     - arcs with release 1.1's insertion delay
+     - rebuilt at the same three corners from the new layout: every arc from and to a port that counts from a clock moves with the insertion delay above, about 0.6 ns earlier for ``clk``; a chip balanced to release 1.1's models is to be balanced again
+   * - abstract LEF size, pins and layers, pin orders, outline, supply straps
+     - 
+     - unchanged
+   * - abstract LEF antenna figures at the pins
+     - 
+     - new figures from the new wiring; the chip's antenna check reads them
+
+The port budgets still count from the mean arrival of the block's own
+registers, so a neighbour that times its paths against the models needs no
+other change.
+
+Release 1.1: what the neighbours saw
+-------------------------------------
 
 Release 1.1 keeps the outline (2,870 x 1,910 um), every pin's place and
 layer, the keep-out and the TopMetal1 supply straps of release 1.0: the pin
@@ -110,10 +152,10 @@ Clocks and resets
 
 ``clk`` (103 MHz) and ``rec_clk`` (50 MHz) are asynchronous to each other
 and enter in the middle of the west edge. The block's trees reach the
-registers of ``clk`` 2.45 to 3.20 ns after the pin at the slow corner (mean
-2.77 ns in the clock check, 2.893 ns by the sign-off), and those of
-``rec_clk`` after 1.25 to 1.26 ns (release 1.1; release 1.0: 3.27 to 3.54 ns
-and 0.72 to 0.73 ns). The port budgets
+registers of ``clk`` 2.13 to 2.28 ns after the pin at the slow corner (mean
+2.19 ns in the clock check, 2.315 ns by the sign-off), and those of
+``rec_clk`` after 1.17 to 1.20 ns (release 1.2; release 1.1: 2.45 to 3.20 ns
+and 1.25 to 1.26 ns; release 1.0: 3.27 to 3.54 ns and 0.72 to 0.73 ns). The port budgets
 (3.9 ns for the pixel and corrected streams, 11 ns for the record stream)
 count from that mean arrival, so a neighbour that launches or captures on
 the chip's clock edge at the block's pin must allow for the block's
@@ -147,37 +189,37 @@ rail. The sign-off's static analysis feeds ``VDD`` at 322 points and ``VSS``
 at 313, one where each of those chip straps, at y = 95 um and every 200 um
 above it, crosses a TopMetal1 strap of the block, with ideal supplies there.
 
-.. list-table:: Drop, power and electrical margins at the release 1.1 sign-off (commit 77e1f52)
+.. list-table:: Drop, power and electrical margins at the release 1.2 sign-off (commit cd53d0e)
    :header-rows: 1
 
    * - figure
      - frozen layout
      - ECO layout
    * - static drop, VDD
-     - 0.061% (0.73 mV), worst at ``u_correlator.product_gate.gate_buffer6`` (1281.6, 1417.0 um)
-     - 0.062% (0.74 mV), same place
+     - 0.066% (0.79 mV), worst at ``clkbuf_leaf_2__00555__copy1_leaf`` (1272.9, 1424.6 um)
+     - 0.061% (0.74 mV), worst at ``clk_tap_3_1`` (1266.7, 1425.5 um)
    * - static drop, VSS
-     - 0.070% (0.84 mV), worst at ``u_input.prev_last_row[6]$_DFFE_PN0P_`` (710.8, 967.4 um)
-     - 0.058% (0.69 mV), worst at ``clk_trunk_west`` (711.8, 968.0 um)
+     - 0.052% (0.63 mV), worst at ``clk_trunk_east_strip_3`` (2152.6, 968.1 um)
+     - 0.046% (0.56 mV), worst at ``u_correlator.gen_lane[0].lane.product[13]$_DFF_P_`` (1259.5, 1429.1 um)
    * - power at the workload, typical corner
-     - 24.27 mW: internal 18.50, switching 5.61, leakage 0.16; of it the
-       clock network 11.09 and the SRAMs 2.08 (release 1.0: 40.15 mW, clock
-       network 13.06)
-     - 24.06 mW, clock network 10.81 (release 1.0: 40.20 mW)
+     - 24.46 mW: internal 18.60, switching 5.70, leakage 0.16; of it the
+       clock network 11.25 and the SRAMs 2.08 (release 1.1: 24.27 mW, clock
+       network 11.09; release 1.0: 40.15 mW, 13.06)
+     - 24.20 mW, clock network 10.94 (release 1.1: 24.06 mW)
    * - worst slew against its limit, slow corner
-     - 0.461 ns of 0.595 ns at ``T0.mem/A_DIN[36]``
-     - 0.499 ns of 0.595 ns at ``T0.mem/A_DIN[36]``
+     - 0.469 ns of 0.595 ns at ``B1.mem/A_WEN``
+     - 0.515 ns of 0.595 ns at ``B1.mem/A_WEN``
    * - worst capacitance against its limit, slow corner
-     - 251.3 fF of 300 fF at ``rebuffer13372/X``
-     - 276.2 fF of 300 fF at ``rebuffer13372/X``
+     - 248.3 fF of 300 fF at ``u_warp.u_queue.rb_din[42]$_DFFE_PP_/Q``
+     - 272.3 fF of 300 fF, same pin
    * - fanout
      - 8 of 8 at ``_31355_/Y``
      - 8 of 8, same pin
    * - clock slew at the registers, typical corner
-     - 96.6 ps of 150 ps
-     - 102.7 ps of 150 ps
+     - 81.8 ps of 150 ps
+     - 84.6 ps of 150 ps
 
-The power figure takes the activity of every pin (100% of 197,093 pins
+The power figure takes the activity of every pin (100% of 196,785 pins
 annotated on the frozen layout) from the testbench's ``workload`` run, 1,129,345 cycles of
 ``clk`` with ``clk`` at 9.708 ns and ``rec_clk`` at 20 ns, simulated on the
 final netlist without cell delays, so glitch power is left out.

@@ -857,6 +857,9 @@ at both layouts. The sign-off measures skew, insertion delay, power and the
 cell counts as goals; the clock check holds the levels, drive strengths,
 SRAM leads and hold cells.
 
+The run records' size account counts release 1.2's cells by class and
+unit (53,771 routed standard cells at the release sign-off).
+
 Routed cells. Release 1.1's aim of 50,000 routed cells lay below the floor
 that its own record derives for the synthesized netlist of 41,454 cells:
 4,571 repeaters for the fanout limit of 8, 3,528 tie cells under the

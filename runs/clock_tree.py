@@ -93,7 +93,8 @@ def clock_paths(report, group):
 def derates(sdc):
     found = {}
     for line in open(sdc):
-        m = re.match(r"\s*set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-cell_delay", line)
+        # a derate with no -cell_delay or -net_delay applies to cells as well
+        m = re.match(r"\s*set_timing_derate\s+-(early|late)\s+([\d.]+)(\s+-cell_delay)?\s*$", line)
         if m:
             found[m.group(1)] = float(m.group(2))
     if set(found) != {"early", "late"}:

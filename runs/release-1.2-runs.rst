@@ -141,3 +141,22 @@ runs of the whole flow from the placed database, on that measure:
      - 14.7 mW
      - 2.070 to 2.237 (0.168), median 2.128
      - 1.2 mW less on this measure; kept in reserve, since b647dc4's flow meets the power aim by the sign-off's workload figure
+
+Clock-gate enables
+------------------
+
+The worst setup path into a clock gate's enable, before and after, frozen
+layouts (``runs/release-1.2.rst`` gives the flow's figures on extracted
+wires; the sign-off's are from ``runs/signoff-paths.rst`` and the release
+1.1 record): release 1.1's worst path of the whole block ended at
+``clockgate$_163/GATE`` at +0.636 ns, its gate's clock 0.88 ns before its
+launch register's; release 1.2's worst path again ends at a copy of that
+gate, ``clockgate$_163_copy1/GATE``, at +0.683 ns, its gate's clock 0.60 ns
+before the launch register's (1.880 against 2.485 ns). The cause is the
+gate's place in the tree: a gate's clock pin stands above its branch (the
+gate, its buffer and a leaf level, about 0.4 ns in the flow's figures), and
+its enable has to arrive by the gate's clock edge, while the launch
+register sits at a leaf. Release 1.1's gate stood higher still, behind its
+hand-placed buffers in a tree balanced on the gates' pins. The 37-cell path
+from ``u_warp.u_schedule.ahead_base_row[20]`` is the warp's schedule logic,
+unchanged since release 1.0.
