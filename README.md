@@ -112,7 +112,7 @@ make; the SRAM hold and the gate enable's clocks come from
 `runs/release_figures.tcl` and the sign-off's worst paths.
 
 CI (`.ci/run`) from a fresh clone with an empty HOME passed at commit
-b647dc4, the release 1.2 flow, in 5 min 40 s.
+b647dc4, the release 1.2 flow, in 5 min 40 s, and at commit a87c23b in 11 min 43 s beside a plain sign-off run.
 
 The whole comparison of releases 1.0, 1.1 and 1.2, frozen and ECO, is
 `runs/release-1.2.rst`; the runs that decided the design, failed ones too,
@@ -342,9 +342,10 @@ Open, and weaknesses found:
 - The ECO's hold repair keeps 0.02 ns of margin on extracted wires, where
   the flow keeps 0.05 ns on estimates; the ECO's hold slack at sign-off is
   +0.081 ns, and the frozen layout's +0.058 ns, as in release 1.1.
-- The worst setup path into a clock gate's enable keeps the gate's clock
-  about 0.4 ns before its launch register's, since the gate stands above
-  its branch (`runs/release-1.2.rst`); it has +0.67 ns of slack.
+- The worst setup path of the block ends at a clock gate's enable, whose
+  clock arrives 0.60 ns before its launch register's, since the gate
+  stands above its branch; it has +0.683 ns of slack at sign-off
+  (release 1.1: +0.636 ns with 0.88 ns; `runs/release-1.2-runs.rst`).
 - The block is still about 1.75 times the planned 31,000 cells; the account
   by class and unit is `runs/size-account.rst` (release 1.1) and the
   specification's Sizing section (release 1.0).
