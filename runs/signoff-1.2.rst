@@ -80,4 +80,9 @@ layout register spread 0.150 ns (2.133 to 2.282 ns), mean insertion
 0.159 ns (at most 0.30), levels 12 to 19, leads 1.005 to 1.086 ns and 69
 hold cells added (at most 200).
 
-The plain runs of both configurations on the same build, for the kit's extra DRC rules that a release run leaves out above 10,000 cells, follow below once they have run.
+A release run of over 10,000 cells leaves out the kit's extra DRC rules
+(the drc check's note "the kit's extra rules were not run"). On the same
+build, a plain ``signoff run signoff/moco_eco.toml`` from 10:52 to 11:56
+ran them on the ECO layout: 862 KLayout rules, no marker, and ``SIGNOFF
+PASS moco_eco: 32 passed; not applicable: levels, faults``, with the same
+figures as the release run (record passed, 20 of 20).

@@ -44,8 +44,10 @@ on this machine's 15 cores, at most 8.9 GB of memory in one process
   clock check (spread, insertion, levels, drive strengths, SRAM leads and
   hold cells).
 - A release run of over 10,000 cells leaves out the kit's extra DRC rules;
-  plain `signoff run` of both configurations on the same build ran them
-  (see `runs/signoff-1.2.rst`).
+  a plain `signoff run` of the ECO configuration on the same build ran
+  them: 862 rules, no marker, `SIGNOFF PASS moco_eco` (10:52 to 11:56); the
+  plain run of the frozen layout's configuration followed it
+  (`runs/signoff-1.2.rst`).
 - The fingerprints of both databases equalled the committed ones
   (`rebuilt`), and the record, `runs/signoff.csv`, renewed beforehand with
   `--record` on a working build of the same design and flow, held within 2%
