@@ -19,7 +19,10 @@ the trunk's taps so that the registers themselves are balanced, and changes
 nothing else: the RTL, the testbench, the outline, pins, keep-out, macro
 places and the trunk's geometry are release 1.1's, and the pin orders in
 `views/` rebuild unchanged. To rebuild it: check out commit cd53d0e and
-run `make signoff` from an empty build folder.
+run `make signoff` from an empty build folder. The commits after it change
+only records and documents: `git diff --stat cd53d0e HEAD` on `rtl/`,
+`flow/`, `constraints/`, `tools/`, `scripts/`, `eco/`, `tb/`, `tests/`,
+`views/`, `design.json`, the `Makefile` and `signoff/` is empty.
 
 Release 1.2's sign-off is one `make signoff SIGNOFF_ARGS=--release` in a
 fresh clone of commit cd53d0e with an empty build folder and the locked
