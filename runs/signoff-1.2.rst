@@ -86,3 +86,7 @@ build, a plain ``signoff run signoff/moco_eco.toml`` from 10:52 to 11:56
 ran them on the ECO layout: 862 KLayout rules, no marker, and ``SIGNOFF
 PASS moco_eco: 32 passed; not applicable: levels, faults``, with the same
 figures as the release run (record passed, 20 of 20).
+Then a plain ``signoff run signoff/moco.toml`` from 11:56 to 12:42 ran them
+on the frozen layout: 862 KLayout rules, no marker, and ``SIGNOFF PASS
+moco: 31 passed; not applicable: frozen, levels, faults``, with the same
+figures as the release run (record passed, 19 of 19).

@@ -48,8 +48,8 @@ on this machine's 15 cores, at most 8.9 GB of memory in one process
   hold cells).
 - A release run of over 10,000 cells leaves out the kit's extra DRC rules;
   a plain `signoff run` of the ECO configuration on the same build ran
-  them: 862 rules, no marker, `SIGNOFF PASS moco_eco` (10:52 to 11:56); the
-  plain run of the frozen layout's configuration followed it
+  them: 862 rules and no marker on each layout, `SIGNOFF PASS moco_eco`
+  (10:52 to 11:56) and `SIGNOFF PASS moco` (11:56 to 12:42)
   (`runs/signoff-1.2.rst`).
 - The fingerprints of both databases equalled the committed ones
   (`rebuilt`), and the record, `runs/signoff.csv`, renewed beforehand with
