@@ -50,6 +50,8 @@ EQ_NETLIST ?= $(RESULTS_DIR)/3_3_detail_place.v
 EARLY_DEF ?= $(RESULTS_DIR)/3_3_detail_place.def
 IMAGE_DEF ?= $(RESULTS_DIR)/3_3_detail_place.def
 IMAGE_PNG ?= runs/moco_placed.png
+# um a pixel
+IMAGE_RESOLUTION ?= 3.0
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB) $(FAST_LIB) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 FLOW_FILES = flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(KIT_FILES)
@@ -70,7 +72,7 @@ define unless_unchanged
 	fi
 endef
 
-.PHONY: ci synth floorplan global-place scan place cts global-route route trim final gds views check-clock check-clock-fails signoff pin-orders frozen-manifest antenna-strict antenna-strict-fails early equivalence check-floorplan \
+.PHONY: ci synth floorplan global-place scan place cts global-route route trim final gds fill fill-bound-def fill-timing views check-clock check-clock-fails signoff pin-orders frozen-manifest antenna-strict antenna-strict-fails early equivalence check-floorplan \
         check-floorplan-fails ci-flow check-layout early-only equivalence-only tools-present \
         power-sources place-report image clean
 
@@ -146,6 +148,35 @@ gds: final
 	    -o $(RESULTS_DIR)/6_final.gds > $(RESULTS_DIR)/6_final_gds.log 2>&1 \
 	  || { grep -v "No mapping" $(RESULTS_DIR)/6_final_gds.log | tail -n 20; exit 1; })
 
+# Fill on the streamed GDS: the kit's fill datatype on Metal1 to Metal5,
+# TopMetal1, Activ and GatPoly, in the top cell. The database holds no fill;
+# 6_filled.gds is the GDS that the sign-off reads and that is handed over.
+# The fill boxes, as text, feed the bound on the fill's capacitance.
+fill: gds
+	$(call unless_unchanged,$(RESULTS_DIR)/6_filled.stamp,$(RESULTS_DIR)/6_final.gds scripts/fill_gds.py flow/settings.tcl,\
+	  $(THREADS),$(RESULTS_DIR)/6_filled.gds $(RESULTS_DIR)/6_fill.txt $(RESULTS_DIR)/6_fill_shapes.txt,\
+	  python3 scripts/fill_gds.py --gds $(RESULTS_DIR)/6_final.gds --top $(DESIGN_TOP) --settings flow/settings.tcl \
+	    --workers $(THREADS) --report $(RESULTS_DIR)/6_fill.txt --shapes $(RESULTS_DIR)/6_fill_shapes.txt \
+	    -o $(RESULTS_DIR)/6_filled.gds > $(RESULTS_DIR)/6_fill.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/6_fill.log; exit 1; })
+
+# The final DEF with every metal fill box added to VSS as a plain shape: the
+# sign-off's extraction then counts the fill as grounded metal, which bounds
+# the capacitance that floating fill adds (see scripts/fill_bound_def.py).
+fill-bound-def: fill
+	$(call unless_unchanged,$(RESULTS_DIR)/6_fill_bound.stamp,$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_fill_shapes.txt scripts/fill_bound_def.py,\
+	  ,$(RESULTS_DIR)/6_fill_bound.def,\
+	  python3 scripts/fill_bound_def.py --def $(RESULTS_DIR)/6_final.def --shapes $(RESULTS_DIR)/6_fill_shapes.txt \
+	    -o $(RESULTS_DIR)/6_fill_bound.def)
+
+# Timing, clocks and power with the fill counted as grounded metal: the
+# sign-off's extraction and checks, on the release configuration with the
+# bound DEF in place of the final one.
+FILL_BOUND_CHECKS := parasitics,slack,clocks,power
+fill-timing: fill-bound-def
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -D layout=6_fill_bound --only $(FILL_BOUND_CHECKS) \
+	  --out build/signoff/moco_fill_bound
+
 # hand-off views: LEF, netlist, SDC and SPEF, and a Liberty model a corner
 export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export TYP_MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
@@ -181,8 +212,8 @@ frozen-manifest: final
 # Antennas of the GDS under a stricter copy of the kit's deck (see the
 # script), about 45 minutes on one core; the failing case is a small layout
 # written by tests/cases/antenna_bad.py.
-antenna-strict: gds
-	scripts/antenna_strict.sh $(RESULTS_DIR)/6_final.gds $(DESIGN_TOP) $(RESULTS_DIR)/antenna_strict
+antenna-strict: fill
+	scripts/antenna_strict.sh $(RESULTS_DIR)/6_filled.gds $(DESIGN_TOP) $(RESULTS_DIR)/antenna_strict
 
 antenna-strict-fails:
 	@mkdir -p $(RESULTS_DIR)/antenna_bad
@@ -201,15 +232,17 @@ antenna-strict-fails:
 FINAL = $(RESULTS_DIR)/6_final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: gds views pin-orders frozen-manifest
+signoff: fill views pin-orders frozen-manifest
 	@status=0; \
 	$(MAKE) --no-print-directory antenna-strict > $(RESULTS_DIR)/antenna_strict.txt 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory fill-timing > $(RESULTS_DIR)/fill_timing.txt 2>&1 & bound=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) --out build/signoff/moco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(FINAL).v || status=1; \
-	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(FINAL).def || status=1; \
+	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(FINAL).def LAYOUT_GDS=$(RESULTS_DIR)/6_filled.gds || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	wait $$antenna || status=1; cat $(RESULTS_DIR)/antenna_strict.txt; \
+	wait $$bound || status=1; cat $(RESULTS_DIR)/fill_timing.txt; \
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
@@ -235,6 +268,17 @@ check-floorplan-fails:
 	  grep -q "^FAIL $$fault:" $(RESULTS_DIR)/bad_floorplan.txt || { echo "fault $$fault not reported"; exit 1; }; \
 	done < tests/cases/bad_floorplan.faults
 	@echo "check_floorplan.py reported all $$(wc -l < tests/cases/bad_floorplan.faults) planted faults"
+	@python3 tests/bad_fill_gds.py --def tests/cases/bad_floorplan.def --settings tests/cases/bad_floorplan_settings.tcl \
+	  -o $(RESULTS_DIR)/bad_fill.gds
+	@if python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	    --settings tests/cases/bad_floorplan_settings.tcl --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	    --gds $(RESULTS_DIR)/bad_fill.gds > $(RESULTS_DIR)/bad_fill.txt; then \
+	  echo "check_floorplan.py passed the bad fill"; exit 1; \
+	fi
+	@for fault in gds_keepout gds_topmetal2 gds_fill_margin; do \
+	  grep -q "^FAIL $$fault:" $(RESULTS_DIR)/bad_fill.txt || { echo "fault $$fault not reported"; cat $(RESULTS_DIR)/bad_fill.txt; exit 1; }; \
+	done
+	@echo "check_floorplan.py reported the fill box in the keep-out, the TopMetal2 shape and the fill box at the outline"
 
 # The flow that every landing runs: synthesis to global placement, then every
 # check on that layout; it fails if any check fails.
@@ -281,9 +325,11 @@ check-clock-fails:
 	  || { echo "check_clock.py missed a planted hold-cell count"; cat $(RESULTS_DIR)/bad_hold.txt; exit 1; }
 	@echo "check_clock.py reported both planted hold-cell counts"
 
+# With LAYOUT_GDS, the final GDS too: keep-out, TopMetal2 and fill margins.
+LAYOUT_GDS ?=
 check-layout:
 	python3 scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl \
-	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(if $(LAYOUT_GDS),--gds $(LAYOUT_GDS))
 
 early-only:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
@@ -305,7 +351,7 @@ place-report: place
 
 image: place
 	mkdir -p $(dir $(IMAGE_PNG))
-	IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_GRID=false IMAGE_RESOLUTION=3.0 \
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_GRID=false IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(RESULTS_DIR)/image.log 2>&1
 
 clean:

@@ -962,6 +962,170 @@ where the flow's 0.05 ns margin covers the estimates before routing; with
 0.05 ns the ECO padded every endpoint between 0.02 and 0.05 ns and added
 262 hold cells against the aim of 200 (run records, release 1.2).
 
+Release 1.3: fill and density
+-----------------------------
+
+Release 1.3 fills both layouts and holds them to the kit's density rules,
+and changes nothing else: the function, the RTL at the freeze, the
+testbench, the outline, pins, keep-out, macro places, the grid and the
+clock network stay as in release 1.2, and the neighbours' pin orders do not
+change. Release 1.2's GDS files carry no fill, and the kit's density deck
+was never run on them. The sign-off command runs that deck after fill
+(``decks.density``); a rule broken by too much metal or active area could
+not be mended by the chip's fill.
+
+Aims: every density rule on a layer that the block draws met on both
+layouts; the sign-off's DRC (main and extra rules), LVS and the stricter
+antenna deck clean on the filled GDS, which is the GDS handed over; no shape
+in the keep-out and none on TopMetal2 in the final GDS; setup and hold at
+least 0 with the fill counted, both modes, both layouts; every target of the
+specification and every aim of release 1.2 held, at both layouts. A figure
+that the fill moves is recorded before and after.
+
+Density before fill. The kit's density deck on release 1.2's frozen GDS
+(global density over the die, 5,481,700 um2; run records, release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - unfilled
+     - rule (global; each 800 um window)
+   * - Activ
+     - 37.74%
+     - 35% to 55%; 25% to 65%
+   * - GatPoly
+     - 26.77%
+     - at least 15%
+   * - Metal1
+     - 40.21%
+     - 35% to 60%; 25% to 75%
+   * - Metal2
+     - 16.30%
+     - as Metal1
+   * - Metal3
+     - 18.95%
+     - as Metal1
+   * - Metal4
+     - 18.93%
+     - as Metal1
+   * - Metal5
+     - 8.28%
+     - as Metal1
+   * - TopMetal1
+     - 5.76%
+     - 25% to 70%
+   * - TopMetal2
+     - 0
+     - 25% to 70%
+
+Metal2 to Metal5 and TopMetal1 were below their minimums over the die, and
+Metal2 to Metal5 in 22 to 28 of the 28 windows. The cells and the SRAMs set
+the rest: the SRAMs' own metal covers 38% (Metal1, Metal2), 41% (Metal3) and
+48% (Metal4) of their outlines, the rows hold the cells and the filler and
+decap cells of release 1.2, and Activ, GatPoly and Metal1 already meet their
+rules.
+
+Where the fill is made. The fill is made in the GDS after stream-out, by a
+scripted stage (``make fill``, ``scripts/fill_gds.py``), and not in the
+database. The database of each layout, with its fingerprints in ``views/``,
+then stays release 1.2's, so the frozen layout and the ECO's start are
+unchanged. The kit-update ECO works on the database, which holds no fill;
+its GDS is filled afresh by the same stage (``make eco-fill``), so no fill
+has to be taken out where the ECO works. The sign-off holds the GDS to the
+database and allows fill in the design's top cell, on the kit's filler
+datatype. The cost is that the extraction, which reads the database, does
+not see the fill; its capacitance is bounded below.
+
+Where fill may go. Fill is plain boxes on each layer's filler datatype (22)
+in the top cell:
+
+- Metal1 to Metal5 over the block, with no fill inside an SRAM's outline on
+  Metal1 to Metal4, which its abstract blocks (Metal5 and TopMetal1 may lie
+  over the SRAMs);
+- TopMetal1 over the block;
+- Activ and GatPoly only where no cell stands: every cell's and SRAM's
+  outline, grown by 1.2 um, is kept clear, so that no device layer lies
+  over a cell;
+- nothing on TopMetal2, which is the chip's;
+- nothing in the 150 um keep-out of the process monitor;
+- a margin at the outline and at the keep-out's edges of 1.2 um on Metal1
+  to Metal5, Activ and GatPoly, and 4.9 um on TopMetal1.
+
+The margins are the largest spacing that the kit asks of fill on each
+layer: 0.42 um between metal fill and metal (MnFil.c), 1.1 um between
+Activ fill and GatPoly or Cont (AFil.c) and between GatPoly fill and Activ
+or NWell (GFil.d, e), 3 um between TopMetal1 fill and TopMetal1 (TM1Fil.c)
+and 4.9 um between it and TRANS (TM1Fil.d). A neighbour's shape that abuts
+the outline is then at least that far from the block's fill, and a
+neighbour's fill with the same margin lies 2.4 um (9.8 um on TopMetal1)
+away, above the fill-to-fill spacings (MnFil.b 0.42, TM1Fil.b 3 um).
+
+Fill shapes and spacings (kit rules in brackets):
+
+- Metal1 to Metal5: boxes of 1 to 5 um on a side (MnFil.a1, MFil.a2). A
+  first pass puts 5 um squares on open ground, then passes of 5 x 2, 5 x 1
+  and 2 x 1 um boxes, long side along the layer's routing direction (east
+  on Metal1, 2 and 4, north on Metal3 and 5), fill the narrower gaps. Each
+  pass runs on its grid and again on that grid moved by half a pitch; a box
+  is kept only where it touches nothing blocked. Later passes keep 0.6 um
+  from the boxes already placed (MnFil.b asks 0.42).
+- Space to drawn metal: 0.6 um on Metal1, 4 and 5, and the kit's 0.42 um
+  (MnFil.c) on Metal2 and 3, which need the most fill. The first pass's
+  squares stand 1.5 um apart on Metal1, 4 and 5 (59% of open ground) and
+  0.8 um apart on Metal2 and 3 (74%), so that even a window of open ground
+  stays under the window maximum of 75% (MnFil.k).
+- TopMetal1: 10 x 5, then 5 x 10 and 5 x 5 um boxes (TM1Fil.a, a1), 3 um
+  apart and 3 um from drawn TopMetal1 (TM1Fil.b, c).
+- Activ: 3.4 um squares 1.6 um apart (AFil.a, a1, b, the kit's own
+  pattern). GatPoly: 4.2 x 1.4 um bars 1.1 um apart (GFil.a, b, c), 1.1 um
+  from the Activ fill (GFil.d).
+
+The die is cut into 100 um strips that are filled side by side; a box keeps
+half its pass's spacing from its strip's edges, so the fill does not depend
+on how many strips run at once. The stage stops if the streamed GDS already
+holds fill or draws TopMetal2, or if it does not find the eight SRAMs.
+
+How the fill came to this (run records, release 1.3): 1.0 um from drawn
+metal and 5 x 2 um boxes 1.2 um apart gave Metal2 13.6% of fill, 29.9% in
+all; 0.6 um with the passes above gave Metal2 32.1% and Metal3 34.5%, both
+below 35%; the kit's 0.42 um and 0.8 um between squares on Metal2 and 3
+gave 35.9% and 38.1%; the passes moved by half a pitch gave 37.4% and
+39.4%. Of Metal2's free ground at least 1 um wide outside the SRAMs
+(2.6 mm2) the fill covers 1.16 mm2: the rest lies in gaps between wires
+that no box of the kit's minimum size fits at the kit's spacings.
+
+Timing with the fill counted. The extraction reads the database, which
+holds no fill, so it does not count the fill. Its capacitance is bounded by
+making the fill grounded metal: ``make fill-timing`` writes a copy of the
+final DEF in which every metal fill box of the GDS is a shape of VSS
+(``scripts/fill_bound_def.py``), and runs the sign-off's own extraction and
+timing (``parasitics``, ``slack``, ``clocks``, ``power``) on it. The
+extraction reads those shapes: the wire capacitance at the typical corner
+rose from 501.3 to 534.1 pF (+6.5%; per net: median +4%, 99th percentile
++31%). A floating conductor adds less capacitance to a net than the same
+conductor held at ground (grounding it can only raise the energy that a
+net at 1 V stores with the other nets at 0 V), and the timing treats every
+coupling capacitance as grounded, so the slack on this copy is a lower
+bound of the slack with the real, floating fill. Activ and GatPoly fill lie
+only where no cell stands and no wire runs below Metal1, and are left out
+of the bound. The figures before and after are in the run records (release
+1.3) and the README.
+
+ECO. The ECO is unchanged and works on the database; its GDS is filled
+afresh by the same stage from its own stream (about 8 minutes on four
+workers), and its fill is bounded the same way (``make eco-fill-timing``).
+
+Density configurations. The release configurations do not run the density
+deck, since TopMetal2's minimum (TM2.c, 25%) cannot be met by a block that
+draws no TopMetal2; ``signoff/moco_density.toml`` and
+``signoff/moco_eco_density.toml`` run it on the filled GDS of each layout
+with the main DRC rules and the same locked limits, and TM2.c stays open
+there, on the pending list, as the chip's. The floorplan check reads the
+final filled GDS of each layout: no shape on any layer inside the keep-out,
+none on TopMetal2, and every fill box inside its layer's margin at the
+outline.
+
 Unit interfaces
 ---------------
 

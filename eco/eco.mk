@@ -24,7 +24,7 @@ ECO_DIR = $(RESULTS_DIR)/eco
 MOVED_PCT_LIMIT := 5
 ECO_SIGNOFF_CONFIG := signoff/moco_eco.toml
 
-.PHONY: kit-update kit-update-fails eco eco-gds eco-views eco-manifest eco-antenna-strict eco-check-clock eco-signoff
+.PHONY: kit-update kit-update-fails eco eco-gds eco-fill eco-fill-bound-def eco-fill-timing eco-views eco-manifest eco-antenna-strict eco-check-clock eco-signoff
 
 kit-update:
 	$(call unless_unchanged,$(KIT_UPDATE_DIR)/kit_update.stamp,scripts/kit_update.py $(INSTALLED_KIT_FILES),\
@@ -64,24 +64,46 @@ eco-gds: eco
 	    -o $(ECO_DIR)/6_final.gds > $(ECO_DIR)/6_final_gds.log 2>&1 \
 	  || { grep -v "No mapping" $(ECO_DIR)/6_final_gds.log | tail -n 20; exit 1; })
 
+# The ECO's GDS filled afresh by the same stage as the frozen one's, and its
+# bound on the fill's capacitance
+eco-fill: eco-gds
+	$(call unless_unchanged,$(ECO_DIR)/6_filled.stamp,$(ECO_DIR)/6_final.gds scripts/fill_gds.py flow/settings.tcl,\
+	  $(THREADS),$(ECO_DIR)/6_filled.gds $(ECO_DIR)/6_fill.txt $(ECO_DIR)/6_fill_shapes.txt,\
+	  python3 scripts/fill_gds.py --gds $(ECO_DIR)/6_final.gds --top $(DESIGN_TOP) --settings flow/settings.tcl \
+	    --workers $(THREADS) --report $(ECO_DIR)/6_fill.txt --shapes $(ECO_DIR)/6_fill_shapes.txt \
+	    -o $(ECO_DIR)/6_filled.gds > $(ECO_DIR)/6_fill.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/6_fill.log; exit 1; })
+
+eco-fill-bound-def: eco-fill
+	$(call unless_unchanged,$(ECO_DIR)/6_fill_bound.stamp,$(ECO_DIR)/6_final.def $(ECO_DIR)/6_fill_shapes.txt scripts/fill_bound_def.py,\
+	  ,$(ECO_DIR)/6_fill_bound.def,\
+	  python3 scripts/fill_bound_def.py --def $(ECO_DIR)/6_final.def --shapes $(ECO_DIR)/6_fill_shapes.txt \
+	    -o $(ECO_DIR)/6_fill_bound.def)
+
+eco-fill-timing: eco-fill-bound-def
+	signoff run $(ECO_SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -D kit=$(KIT_UPDATE_DIR) -D layout=6_fill_bound \
+	  --only $(FILL_BOUND_CHECKS) --out build/signoff/moco_eco_fill_bound
+
 # The ECO's sign-off, then the project's own checks of its layout, as for the
 # frozen one. Every check runs; any failure fails.
 ECO_SIGNOFF_ARGS ?=
-eco-signoff: eco-gds eco-views eco-manifest
+eco-signoff: eco-fill eco-views eco-manifest
 	@status=0; \
 	$(MAKE) --no-print-directory eco-antenna-strict > $(ECO_DIR)/antenna_strict.txt 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory eco-fill-timing > $(ECO_DIR)/fill_timing.txt 2>&1 & bound=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) -D kit=$(KIT_UPDATE_DIR) $(ECO_SIGNOFF_ARGS) \
 	  --out build/signoff/moco_eco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v SIM_DIR=$(ECO_DIR)/sim || status=1; \
-	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(ECO_DIR)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(ECO_DIR)/6_final.def LAYOUT_GDS=$(ECO_DIR)/6_filled.gds || status=1; \
 	$(MAKE) --no-print-directory eco-check-clock || status=1; \
 	wait $$antenna || status=1; cat $(ECO_DIR)/antenna_strict.txt; \
+	wait $$bound || status=1; cat $(ECO_DIR)/fill_timing.txt; \
 	exit $$status
 
 # antennas of the ECO's GDS under the stricter deck, as for the frozen one
-eco-antenna-strict: eco-gds
-	scripts/antenna_strict.sh $(ECO_DIR)/6_final.gds $(DESIGN_TOP) $(ECO_DIR)/antenna_strict
+eco-antenna-strict: eco-fill
+	scripts/antenna_strict.sh $(ECO_DIR)/6_filled.gds $(DESIGN_TOP) $(ECO_DIR)/antenna_strict
 
 # clock trees of the ECO against the plan
 eco-check-clock: eco

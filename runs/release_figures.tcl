@@ -7,6 +7,10 @@
 # corner, and the worst setup slack into a clock gate's enable at the slow
 # corner with the clock arrivals at its launch register and at the gate.
 # Writes FIGURES_OUT (lines of a name and its values); reads FIGURES_ODB.
+# With FIGURES_SPEF_DIR, the wires' parasitics are read from the sign-off's
+# SPEF files in that folder (parasitics/ of a sign-off run) in place of the
+# flow's own extraction: so the figures of the fill's bound are taken on the
+# sign-off's extraction of the DEF with the fill as grounded metal.
 #
 #   FIGURES_ODB=build/moco/6_final.odb FIGURES_OUT=... laypnr -exit runs/release_figures.tcl
 # with the kit's variables of the Makefile in the environment (for an ECO
@@ -17,8 +21,18 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+if {[info exists ::env(FIGURES_SPEF_DIR)] && $::env(FIGURES_SPEF_DIR) ne ""} {
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set spef $::env(FIGURES_SPEF_DIR)/$name.spef
+    if {![file exists $spef]} {
+      error "no $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+} else {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  extract_parasitics -for_timing
+}
 source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
 
 set out [open $::env(FIGURES_OUT) w]

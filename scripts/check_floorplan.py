@@ -175,6 +175,76 @@ def covers(box, other):
     return box[0] <= other[0] and box[1] <= other[1] and box[2] >= other[2] and box[3] >= other[3]
 
 
+# GDS layers: TopMetal2, the layout boundaries (no material), the fill
+# datatype, and the least margin of each layer's fill at the outline (um): the
+# fill stage keeps 1.2 um on Metal1 to Metal5, Activ and GatPoly and 4.9 um on
+# TopMetal1 (scripts/fill_gds.py)
+GDS_TOPMETAL2 = 134
+GDS_BOUNDARY_LAYERS = {189}
+GDS_FILL_DATATYPE = 22
+GDS_FILL_MARGIN = {1: 1.2, 5: 1.2, 8: 1.2, 10: 1.2, 30: 1.2, 50: 1.2, 67: 1.2, 126: 4.9}
+
+
+def check_gds(report, path, die, keepout):
+    """No shape in the keep-out or on TopMetal2, and fill inside its margins."""
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        for name in ("gds_keepout", "gds_topmetal2", "gds_fill_margin"):
+            report.check(name, False, "cannot read %s: %s" % (path, error))
+        return
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        for name in ("gds_keepout", "gds_topmetal2", "gds_fill_margin"):
+            report.check(name, False, "%d top cells in %s" % (len(tops), path))
+        return
+    top = tops[0]
+    dbu = layout.dbu
+    box = db.Box(*(int(round(value / dbu)) for value in keepout))
+    inside = []
+    topmetal2 = 0
+    fill_faults = []
+    fill_count = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in GDS_BOUNDARY_LAYERS:
+            continue
+        # shapes that overlap the keep-out's inside; touching its edge is allowed
+        it = db.RecursiveShapeIterator(layout, top, index, box, True)
+        near = db.Region(it) & db.Region(box)
+        if not near.is_empty():
+            inside.append("%d/%d" % (info.layer, info.datatype))
+        if info.layer == GDS_TOPMETAL2:
+            topmetal2 += db.Region(db.RecursiveShapeIterator(layout, top, index)).count()
+        if info.datatype == GDS_FILL_DATATYPE:
+            fill = db.Region(db.RecursiveShapeIterator(layout, top, index))
+            fill_count += fill.count()
+            margin = GDS_FILL_MARGIN.get(info.layer)
+            if margin is None:
+                if not fill.is_empty():
+                    fill_faults.append("fill on %d/%d, a layer with no fill margin" % (info.layer, info.datatype))
+                continue
+            allowed = db.Box(*(int(round(value / dbu)) for value in
+                               (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)))
+            outside = fill.not_inside(db.Region(allowed))
+            if not outside.is_empty():
+                first = outside.bbox()
+                fill_faults.append("%d fill shapes on %d/%d within %.2f um of the outline, such as at (%.3f, %.3f)"
+                                   % (outside.count(), info.layer, info.datatype, margin,
+                                      first.left * dbu, first.bottom * dbu))
+    report.check("gds_keepout", not inside,
+                 "shapes in the keep-out on %s" % ", ".join(inside) if inside else
+                 "no shape of %s in the keep-out %s" % (path, keepout))
+    report.check("gds_topmetal2", topmetal2 == 0,
+                 "%d shapes on TopMetal2 (%d/*)" % (topmetal2, GDS_TOPMETAL2))
+    report.check("gds_fill_margin", fill_count > 0 and not fill_faults,
+                 "; ".join(fill_faults) if fill_faults else
+                 "%d fill shapes, each inside its layer's margin at the outline" % fill_count if fill_count
+                 else "the GDS holds no fill (datatype %d)" % GDS_FILL_DATATYPE)
+
+
 class Report:
     def __init__(self):
         self.failed = 0
@@ -190,6 +260,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--gds", help="the final, filled GDS: keep-out, TopMetal2 and fill margins")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -255,6 +326,9 @@ def main():
                    if points and overlaps(segment_box(width, points), keepout)]
     report.check("keepout_grid", not grid_inside,
                  "%d supply wires in the keep-out" % len(grid_inside))
+
+    if args.gds:
+        check_gds(report, args.gds, design["die"], keepout)
 
     # macros
     macros = {name: item for name, item in components.items()

@@ -5,11 +5,13 @@ design = "design.json"
 
 [vars]
 results = "build/moco"
+# the final DEF; make fill-timing gives the DEF with the fill as grounded metal
+layout = "6_final"
 
 [files]
 synth = "$results/synth/synth.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
+def = "$results/$layout.def"
+gds = "$results/6_filled.gds"
 
 # pin orders written for the neighbours
 [[rebuilt]]

@@ -8,11 +8,13 @@ design = "design.json"
 [vars]
 results = "build/moco"
 kit = "build/kit_update"
+# the ECO's DEF; make eco-fill-timing gives the DEF with the fill as grounded metal
+layout = "6_final"
 
 [files]
 synth = "$results/synth/synth.v"
-def = "$results/eco/6_final.def"
-gds = "$results/eco/6_final.gds"
+def = "$results/eco/$layout.def"
+gds = "$results/eco/6_filled.gds"
 
 # The frozen layout, which [frozen] reads with these LEFs, still holds the
 # banned cells, so the installed cell LEF stays here. The GDS is streamed with
