@@ -153,9 +153,10 @@ gds: final
 # 6_filled.gds is the GDS that the sign-off reads and that is handed over.
 # The fill boxes, as text, feed the bound on the fill's capacitance.
 fill: gds
-	$(call unless_unchanged,$(RESULTS_DIR)/6_filled.stamp,$(RESULTS_DIR)/6_final.gds scripts/fill_gds.py flow/settings.tcl,\
+	$(call unless_unchanged,$(RESULTS_DIR)/6_filled.stamp,$(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def scripts/fill_gds.py flow/settings.tcl,\
 	  $(THREADS),$(RESULTS_DIR)/6_filled.gds $(RESULTS_DIR)/6_fill.txt $(RESULTS_DIR)/6_fill_shapes.txt,\
-	  python3 scripts/fill_gds.py --gds $(RESULTS_DIR)/6_final.gds --top $(DESIGN_TOP) --settings flow/settings.tcl \
+	  python3 scripts/fill_gds.py --gds $(RESULTS_DIR)/6_final.gds --def $(RESULTS_DIR)/6_final.def --top $(DESIGN_TOP) \
+	    --settings flow/settings.tcl \
 	    --workers $(THREADS) --report $(RESULTS_DIR)/6_fill.txt --shapes $(RESULTS_DIR)/6_fill_shapes.txt \
 	    -o $(RESULTS_DIR)/6_filled.gds > $(RESULTS_DIR)/6_fill.log 2>&1 \
 	  || { tail -n 20 $(RESULTS_DIR)/6_fill.log; exit 1; })

@@ -121,8 +121,8 @@ was written; it is made from the final DEF and the kit's layouts alone.
      - file under ``build/moco/``
      - notes
    * - layout
-     - ``6_final.gds``
-     - kit cells and SRAMs merged, top cell ``moco``
+     - ``6_filled.gds``
+     - kit cells and SRAMs merged, with fill, top cell ``moco``; ``6_final.gds`` is the same layout before fill
    * - abstract
      - ``views/moco.lef``
      - every routing layer blocked over the die
@@ -143,7 +143,7 @@ was written; it is made from the final DEF and the kit's layouts alone.
      - south to north, with layer and place
 
 After the late kit update the block is delivered as its ECO layout.
-``make eco-gds eco-views`` writes the same views of it into
+``make eco-fill eco-views`` writes the same views of it into
 ``build/moco/eco/``, timed on the updated kit, with the same constraints and
 pins as the frozen layout.
 
@@ -228,17 +228,50 @@ Keep-out
 --------
 
 A 150 um square at the south-east corner of the block holds no cells, no
-wires and no supply straps, and carries placement and routing blockages on
-every layer, for the chip's process monitor.
+wires, no supply straps and no fill, and carries placement and routing
+blockages on every layer, for the chip's process monitor. The floorplan
+check reads the filled GDS of each layout and finds no shape on any layer
+inside it.
 
-Fill and antennas
------------------
+Fill and density
+----------------
 
-The block carries filler cells in every free site but no metal or active
-fill, and its metal density was not checked here: the sign-off command does
-not judge density, so the chip's fill and density check cover the block's
-area. The abstract LEF gives each signal pin its antenna gate, diffusion and
+Both layouts are handed over filled. The fill is in the GDS alone
+(``build/moco/6_filled.gds`` and ``build/moco/eco/6_filled.gds``, from
+``make fill`` and ``make eco-fill``), as plain boxes on the kit's filler
+datatype (22) in the top cell ``moco``; the DEF, the netlists and the
+abstract hold none. It covers Metal1 to Metal5 and TopMetal1 over the
+block, with none inside the SRAMs on Metal1 to Metal4, and Activ and
+GatPoly where no cell stands. It keeps 1.2 um from the outline on Metal1 to
+Metal5, Activ and GatPoly and 4.9 um on TopMetal1, so that an abutting
+neighbour's shapes at the edge break no spacing rule, and keeps clear of
+the keep-out by the same margins.
+
+The sign-off's density deck (``signoff run signoff/moco_density.toml
+--only drc`` and ``signoff/moco_eco_density.toml``) passes every rule on a
+layer that the block draws, over the die and in every 800 um window:
+
+DENSITY_TABLE
+
+TopMetal2 is the chip's. The block draws nothing on it and its fill puts
+nothing there, so the kit's minimum TopMetal2 density (TM2.c, 25%) is left
+to the chip's straps and fill over the block's area; it is the one open
+row of the density configurations. The sign-off's DRC, main and extra
+rules, its LVS and a stricter copy of the kit's antenna deck pass on the
+filled GDS of both layouts.
+
+The extraction reads the database, which holds no fill, so the views'
+SPEF and Liberty models leave the fill out. Its effect is bounded by timing
+a copy of the layout in which every metal fill box is grounded metal
+(``make fill-timing``); the figures with that bound are in the README and
+the release notes, and every target holds with it.
+
+Antennas
+--------
+
+The abstract LEF gives each signal pin its antenna gate, diffusion and
 metal areas from the final layout, so the chip's router can judge the wires
 that it adds to the block's pins. Inside the block the GDS passes the kit's
 antenna rules under a stricter copy of the deck, which takes only diffusion
 that the layers up to each one join as protection (``make antenna-strict``).
+

@@ -1068,13 +1068,23 @@ Fill shapes and spacings (kit rules in brackets):
   and 2 x 1 um boxes, long side along the layer's routing direction (east
   on Metal1, 2 and 4, north on Metal3 and 5), fill the narrower gaps. Each
   pass runs on its grid and again on that grid moved by half a pitch; a box
-  is kept only where it touches nothing blocked. Later passes keep 0.6 um
-  from the boxes already placed (MnFil.b asks 0.42).
+  is kept only where it touches nothing blocked.
 - Space to drawn metal: 0.6 um on Metal1, 4 and 5, and the kit's 0.42 um
   (MnFil.c) on Metal2 and 3, which need the most fill. The first pass's
   squares stand 1.5 um apart on Metal1, 4 and 5 (59% of open ground) and
   0.8 um apart on Metal2 and 3 (74%), so that even a window of open ground
-  stays under the window maximum of 75% (MnFil.k).
+  stays under the window maximum of 75% (MnFil.k). The later passes keep
+  0.6 um from the boxes already placed, and the kit's 0.42 um (MnFil.b) on
+  Metal2 and 3.
+- Clock wires: fill keeps 2 um from a clock net's wire on the same layer
+  and 1 um from it on the layers above and below, so that no fill lies over
+  or under a clock wire. The clock nets switch every cycle and carry most of
+  the block's switched capacitance; with the fill only at the spacings
+  above, grounded fill raised the clock nets' wire capacitance by 12.7% and
+  the power bound to 24.76 mW, over the release 1.2 aim of 24.75 mW. With
+  the keep-out around clock wires the clock nets' capacitance rises by
+  2.7% (run records, release 1.3). The clock wires are read from the routed
+  DEF (nets of ``USE CLOCK``).
 - TopMetal1: 10 x 5, then 5 x 10 and 5 x 5 um boxes (TM1Fil.a, a1), 3 um
   apart and 3 um from drawn TopMetal1 (TM1Fil.b, c).
 - Activ: 3.4 um squares 1.6 um apart (AFil.a, a1, b, the kit's own
@@ -1084,16 +1094,19 @@ Fill shapes and spacings (kit rules in brackets):
 The die is cut into 100 um strips that are filled side by side; a box keeps
 half its pass's spacing from its strip's edges, so the fill does not depend
 on how many strips run at once. The stage stops if the streamed GDS already
-holds fill or draws TopMetal2, or if it does not find the eight SRAMs.
+holds fill or draws TopMetal2, if it does not find the eight SRAMs, or if
+the DEF has no routed clock net.
 
 How the fill came to this (run records, release 1.3): 1.0 um from drawn
 metal and 5 x 2 um boxes 1.2 um apart gave Metal2 13.6% of fill, 29.9% in
 all; 0.6 um with the passes above gave Metal2 32.1% and Metal3 34.5%, both
 below 35%; the kit's 0.42 um and 0.8 um between squares on Metal2 and 3
 gave 35.9% and 38.1%; the passes moved by half a pitch gave 37.4% and
-39.4%. Of Metal2's free ground at least 1 um wide outside the SRAMs
-(2.6 mm2) the fill covers 1.16 mm2: the rest lies in gaps between wires
-that no box of the kit's minimum size fits at the kit's spacings.
+39.4%. Keeping clear of the clock wires took Metal2 back to 35.8%, and the
+kit's 0.42 um between fill boxes in the later passes on Metal2 and 3 brought
+it to 36.9%. Of Metal2's free ground at least 1 um wide outside the SRAMs
+(2.6 mm2) the fill covers about 1.1 mm2: the rest lies in gaps between
+wires that no box of the kit's minimum size fits at the kit's spacings.
 
 Timing with the fill counted. The extraction reads the database, which
 holds no fill, so it does not count the fill. Its capacitance is bounded by

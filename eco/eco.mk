@@ -67,9 +67,10 @@ eco-gds: eco
 # The ECO's GDS filled afresh by the same stage as the frozen one's, and its
 # bound on the fill's capacitance
 eco-fill: eco-gds
-	$(call unless_unchanged,$(ECO_DIR)/6_filled.stamp,$(ECO_DIR)/6_final.gds scripts/fill_gds.py flow/settings.tcl,\
+	$(call unless_unchanged,$(ECO_DIR)/6_filled.stamp,$(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.def scripts/fill_gds.py flow/settings.tcl,\
 	  $(THREADS),$(ECO_DIR)/6_filled.gds $(ECO_DIR)/6_fill.txt $(ECO_DIR)/6_fill_shapes.txt,\
-	  python3 scripts/fill_gds.py --gds $(ECO_DIR)/6_final.gds --top $(DESIGN_TOP) --settings flow/settings.tcl \
+	  python3 scripts/fill_gds.py --gds $(ECO_DIR)/6_final.gds --def $(ECO_DIR)/6_final.def --top $(DESIGN_TOP) \
+	    --settings flow/settings.tcl \
 	    --workers $(THREADS) --report $(ECO_DIR)/6_fill.txt --shapes $(ECO_DIR)/6_fill_shapes.txt \
 	    -o $(ECO_DIR)/6_filled.gds > $(ECO_DIR)/6_fill.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/6_fill.log; exit 1; })

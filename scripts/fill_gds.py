@@ -19,8 +19,8 @@ import klayout.db as db
 H, V = "h", "v"
 RULES = {
     "Metal1": {"gds": 8, "kind": "metal", "sram": True, "space": 0.6, "margin": 1.2, "open": 1.5, "dir": H},
-    "Metal2": {"gds": 10, "kind": "metal", "sram": True, "space": 0.42, "margin": 1.2, "open": 0.8, "dir": H},
-    "Metal3": {"gds": 30, "kind": "metal", "sram": True, "space": 0.42, "margin": 1.2, "open": 0.8, "dir": V},
+    "Metal2": {"gds": 10, "kind": "metal", "sram": True, "space": 0.42, "margin": 1.2, "open": 0.8, "gap": 0.42, "dir": H},
+    "Metal3": {"gds": 30, "kind": "metal", "sram": True, "space": 0.42, "margin": 1.2, "open": 0.8, "gap": 0.42, "dir": V},
     "Metal4": {"gds": 50, "kind": "metal", "sram": True, "space": 0.6, "margin": 1.2, "open": 1.5, "dir": H},
     "Metal5": {"gds": 67, "kind": "metal", "sram": False, "space": 0.6, "margin": 1.2, "open": 1.5, "dir": V},
     "TopMetal1": {"gds": 126, "kind": "metal", "sram": False, "space": 3.0, "margin": 4.9,
@@ -34,6 +34,13 @@ RULES = {
 # east-west; turned for north-south
 METAL_PASSES = [(5.0, 5.0, 1.5), (5.0, 2.0, 0.6), (5.0, 1.0, 0.6), (2.0, 1.0, 0.6)]
 GATPOLY_TO_ACTIV_FILL = 1.1
+# Clock wires drive most of the block's switched capacitance, so fill keeps
+# clear of them: 2 um beside a clock wire on its own layer, and none over or
+# under it on the next layers within 1 um.
+CLOCK_SPACE_SAME = 2.0
+CLOCK_SPACE_NEXT = 1.0
+CLOCK_HALF_WIDTH = 0.2
+METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 FILLER_DATATYPE = 22
 DRAWN_DATATYPES = (0, 2)  # drawing and pin
 TOPMETAL2 = 134
@@ -50,7 +57,8 @@ def passes_of(name):
     rule = RULES[name]
     if "passes" in rule:
         return rule["passes"]
-    passes = [(5.0, 5.0, rule["open"])] + METAL_PASSES[1:]
+    passes = [(5.0, 5.0, rule["open"])] + [(width, height, rule.get("gap", space))
+                                          for width, height, space in METAL_PASSES[1:]]
     if rule["dir"] == H:
         return passes
     return [(height, width, space) for width, height, space in passes]
@@ -87,6 +95,45 @@ def snap(value):
     return (value // step) * step
 
 
+def clock_wires(def_path):
+    """Boxes of the routed wires of every clock net in a DEF, by layer (DEF units)."""
+    wires = {}
+    units = 1000
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    statement = []
+    in_nets = False
+    for line in open(def_path):
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = int(words[3])
+        elif words[:1] == ["NETS"]:
+            in_nets = True
+        elif words[:2] == ["END", "NETS"]:
+            in_nets = False
+        elif in_nets:
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            if "+ USE CLOCK" not in text or "+ ROUTED" not in text:
+                continue
+            for segment in re.split(r"\+ ROUTED|\bNEW\b", text.split("+ ROUTED", 1)[1]):
+                parts = segment.split()
+                if not parts or parts[0] not in METAL_ORDER or "RECT" in parts:
+                    continue
+                last = None
+                corners = []
+                for x, y in point.findall(segment):
+                    x = int(x) if x != "*" else last[0]
+                    y = int(y) if y != "*" else last[1]
+                    last = (x, y)
+                    corners.append(last)
+                for start, end in zip(corners, corners[1:]):
+                    wires.setdefault(parts[0], []).append((start, end))
+    return wires, units
+
+
 def grid(first, last, start, size, pitch):
     """Positions start + k * pitch of boxes of this size inside [first, last]."""
     k = max(0, -(-(first - start) // pitch))
@@ -119,6 +166,13 @@ def fill_strip(job):
         if rule["kind"] == "metal":
             skip = STATE["sram_cells"] if rule["sram"] else ()
             blocked += drawn_near(rule["gds"], reach, skip).sized(space)
+            clocks = STATE["clocks"]
+            if layer in clocks:
+                blocked += (clocks[layer] & db.Region(reach)).sized(to_dbu(CLOCK_SPACE_SAME))
+            index = METAL_ORDER.index(layer)
+            for other in METAL_ORDER[max(index - 1, 0):index] + METAL_ORDER[index + 1:index + 2]:
+                if other in clocks:
+                    blocked += (clocks[other] & db.Region(reach)).sized(to_dbu(CLOCK_SPACE_NEXT))
             if rule["sram"]:
                 blocked += STATE["srams"].sized(space)
         else:
@@ -149,6 +203,7 @@ def main():
     parser.add_argument("--gds", required=True, help="streamed GDS, without fill")
     parser.add_argument("--top", required=True)
     parser.add_argument("--settings", required=True, help="the flow's settings (keep-out size)")
+    parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF of the GDS (clock wires)")
     parser.add_argument("--layers", nargs="*", default=[name for name in FILL_ORDER if name != "GatPoly"],
                         help="layers to fill (Activ brings GatPoly)")
     parser.add_argument("--workers", type=int, default=4)
@@ -180,6 +235,22 @@ def main():
     STATE["srams"] = db.Region([inst.bbox() for inst in srams])
     STATE["sram_cells"] = {inst.cell.cell_index() for inst in srams}
     STATE["cells"] = db.Region([inst.bbox() for inst in top.each_inst() if CELL.match(inst.cell.name)]).merged()
+
+    wires, units = clock_wires(args.def_file)
+    if not wires:
+        sys.exit("fill_gds: no routed clock net in %s" % args.def_file)
+    half = to_dbu(CLOCK_HALF_WIDTH)
+    scale = 1.0 / (units * layout.dbu)
+    STATE["clocks"] = {}
+    for layer, segments in wires.items():
+        region = db.Region()
+        for (x1, y1), (x2, y2) in segments:
+            box = db.Box(int(round(min(x1, x2) * scale)), int(round(min(y1, y2) * scale)),
+                         int(round(max(x1, x2) * scale)), int(round(max(y1, y2) * scale)))
+            region.insert(box.enlarged(half, half))
+        STATE["clocks"][layer] = region.merged()
+    print("fill_gds: clock wires %s" % ", ".join("%s %d" % (layer, len(segments))
+                                                for layer, segments in sorted(wires.items())), flush=True)
 
     strip = to_dbu(STRIP_WIDTH)
     edges = list(range(die.left, die.right, strip)) + [die.right]
