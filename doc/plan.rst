@@ -1115,8 +1115,8 @@ final DEF in which every metal fill box of the GDS is a shape of VSS
 (``scripts/fill_bound_def.py``), and runs the sign-off's own extraction and
 timing (``parasitics``, ``slack``, ``clocks``, ``power``) on it. The
 extraction reads those shapes: the wire capacitance at the typical corner
-rose from 501.3 to 534.1 pF (+6.5%; per net: median +4%, 99th percentile
-+31%). A floating conductor adds less capacitance to a net than the same
+rose from 501.3 to 525.5 pF (+4.8%; per net: median +2.7%, 99th percentile
++27.8%; clock nets +2.8%). A floating conductor adds less capacitance to a net than the same
 conductor held at ground (grounding it can only raise the energy that a
 net at 1 V stores with the other nets at 0 V), and the timing treats every
 coupling capacitance as grounded, so the slack on this copy is a lower
@@ -1125,9 +1125,18 @@ only where no cell stands and no wire runs below Metal1, and are left out
 of the bound. The figures before and after are in the run records (release
 1.3) and the README.
 
-ECO. The ECO is unchanged and works on the database; its GDS is filled
-afresh by the same stage from its own stream (about 8 minutes on four
-workers), and its fill is bounded the same way (``make eco-fill-timing``).
+ECO. The ECO works on the database, as before; its GDS is filled afresh by
+the same stage from its own stream (about 9 minutes on four workers), and
+its fill is bounded the same way (``make eco-fill-timing``). One change:
+the fill, timed as grounded metal, raises the SRAM leads by up to 0.05 ns,
+since the registers' clock wires gain more than the SRAM feeds, and it took
+release 1.2's ECO lead of ``B1.mem`` from 1.086 to 1.122 ns, over the
+window. The ECO now feeds again any SRAM whose lead, taken on its
+estimates less their known excess, leaves 0.95 to 1.05 ns, with an aim of
+1.02 ns, so that the lead stays in the window with the fill. Six SRAMs are
+fed again; their leads are 0.987 to 1.062 ns unfilled and 1.017 to 1.088 ns
+with the fill's bound (run records, release 1.3). No cell moves, and the
+feeds' nets are routed again with the rest of the ECO's.
 
 Density configurations. The release configurations do not run the density
 deck, since TopMetal2's minimum (TM2.c, 25%) cannot be met by a block that

@@ -360,6 +360,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_clon
 # net of its tree, with the same aim as the clock-tree stage; no cell moves,
 # and the nets whose pins change are routed again below.
 source flow/sram_feeds.tcl
+# The fill, timed as grounded metal, raises the extracted leads by up to
+# 0.05 ns, so the ECO keeps each lead within 0.95 to 1.05 ns unfilled and
+# aims at 1.02 ns.
+set sram_lead_window {0.95 1.05}
+set sram_clock_lead 1.02
 estimate_parasitics -placement
 collect_tree_drivers
 set sram_refed 0

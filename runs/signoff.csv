@@ -25,12 +25,12 @@ moco_eco,core_area_um2,5.40591e+06
 moco_eco,die_area_um2,5.4817e+06
 moco_eco,excepted_endpoints,2094
 moco_eco,exceptions,20
-moco_eco,hold_slack_ns,0.081008
+moco_eco,hold_slack_ns,0.060601
 moco_eco,legal_cells_moved_pct,0.0279293
 moco_eco,max_delays_ns,9.7
 moco_eco,period_ns,9.708
 moco_eco,power_mw,24.2014
-moco_eco,setup_slack_ns,0.458461
+moco_eco,setup_slack_ns,0.457099
 moco_eco,synth_cells,41454
 moco_eco,timed_endpoints,46696
 moco_eco,wire_length_um,3.40704e+06
