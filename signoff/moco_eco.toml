@@ -2,6 +2,10 @@
 
 include = ["signoff/moco.limits.toml", "signoff/moco_power.toml"]
 design = "design.json"
+# The gate-level runs of the workload test take 15 to 17 minutes of the
+# sign-off's 20-minute limit on a quiet machine, and one ran out of time
+# with density and DRC runs beside it; the limits are doubled.
+patience = 2
 
 # results holds the frozen layout and, under eco/, the ECO's; kit holds the
 # updated copy of the kit
