@@ -4,15 +4,25 @@ Tramore-MOCO integration notes
 ``moco`` is handed to chip integration as a hard block of 2,870 x 1,910 um
 with its own clock trees, scan chains and power grid. It sits between the
 sensor interface on its west side and the trace extractor on its east side,
-and both neighbours abut it. These notes go with release 1.2 of the block,
-commit cd53d0e, and give below what it changes for the neighbours
-against release 1.1, commit 77e1f52, and what release 1.1 changed against
-release 1.0, commit 975ae89. Release 1.2's figures come from its ``make
-signoff SIGNOFF_ARGS=--release`` from an empty build folder (the README
-names the run); release 1.1's from the same kind of run at commit 77e1f52;
-release 1.0's from the whole ``make signoff`` at commit aac6c66. To rebuild
-any release, check out its commit and run ``make signoff``. A fresh clone
-has no tags: each release is named by its commit.
+and both neighbours abut it. These notes go with release 1.3 of the block,
+commit 33e5a1a, and give below what each release changes for the
+neighbours against the one before. Release 1.3's figures come from its
+``make signoff SIGNOFF_ARGS=--release`` from an empty build folder (the
+README names the run). To rebuild any release, check out its commit and run
+``make signoff``. A fresh clone has no tags: each release is named by its
+commit (1.2 is cd53d0e, 1.1 is 77e1f52, 1.0 is 975ae89).
+
+Release 1.3: what the neighbours see
+------------------------------------
+
+Release 1.3 adds fill to the GDS of both layouts and changes nothing else.
+The databases are release 1.2's, with the same fingerprints, so the
+outline, every pin, the keep-out, the macro places, the supply straps, the
+abstract LEF, the Liberty models, the netlist, the SPEF and the pin orders
+are release 1.2's. The GDS handed over is now the filled one
+(``6_filled.gds``), and the chip's fill and density check can take the
+block's area as done on every layer but TopMetal2 (section "Fill and
+density" below).
 
 Release 1.2: what the neighbours see
 ------------------------------------
@@ -219,6 +229,11 @@ above it, crosses a TopMetal1 strap of the block, with ideal supplies there.
      - 81.8 ps of 150 ps
      - 84.6 ps of 150 ps
 
+Release 1.3's frozen layout is the same database, and its release
+sign-off gave the same figures. Its ECO layout, whose SRAM feeds moved,
+draws 24.21 mW and drops 0.061% on VDD. With the fill counted as grounded
+metal the frozen layout draws 24.53 mW and the ECO 24.29 mW.
+
 The power figure takes the activity of every pin (100% of 196,785 pins
 annotated on the frozen layout) from the testbench's ``workload`` run, 1,129,345 cycles of
 ``clk`` with ``clk`` at 9.708 ns and ``rec_clk`` at 20 ns, simulated on the
@@ -251,7 +266,49 @@ The sign-off's density deck (``signoff run signoff/moco_density.toml
 --only drc`` and ``signoff/moco_eco_density.toml``) passes every rule on a
 layer that the block draws, over the die and in every 800 um window:
 
-DENSITY_TABLE
+.. list-table:: Density of the filled layouts (runs/density-1.3.rst)
+   :header-rows: 1
+
+   * - layer
+     - rule: die; window
+     - frozen: die (windows)
+     - ECO: die (windows)
+   * - Activ
+     - 35 to 55%; 25 to 65%
+     - 38.18% (35.70 to 39.57%)
+     - 38.17% (35.69 to 39.56%)
+   * - GatPoly
+     - at least 15%
+     - 26.92% (23.01 to 30.68%)
+     - 26.92% (23.01 to 30.69%)
+   * - Metal1
+     - 35 to 60%; 25 to 75%
+     - 41.27% (39.81 to 42.37%)
+     - 41.27% (39.80 to 42.37%)
+   * - Metal2
+     - 35 to 60%; 25 to 75%
+     - 36.94% (28.68 to 45.50%)
+     - 36.94% (28.69 to 45.47%)
+   * - Metal3
+     - 35 to 60%; 25 to 75%
+     - 38.63% (29.99 to 47.35%)
+     - 38.62% (29.99 to 47.35%)
+   * - Metal4
+     - 35 to 60%; 25 to 75%
+     - 37.67% (30.91 to 42.80%)
+     - 37.64% (30.95 to 42.68%)
+   * - Metal5
+     - 35 to 60%; 25 to 75%
+     - 39.56% (32.45 to 43.31%)
+     - 39.53% (32.46 to 43.38%)
+   * - TopMetal1
+     - 25 to 70%
+     - 29.44% (27.97 to 30.62%)
+     - 29.41% (28.02 to 30.57%)
+   * - TopMetal2
+     - 25 to 70% (the chip's)
+     - 0.00% (0.00 to 0.00%)
+     - 0.00% (0.00 to 0.00%)
 
 TopMetal2 is the chip's. The block draws nothing on it and its fill puts
 nothing there, so the kit's minimum TopMetal2 density (TM2.c, 25%) is left

@@ -1035,7 +1035,7 @@ its GDS is filled afresh by the same stage (``make eco-fill``), so no fill
 has to be taken out where the ECO works. The sign-off holds the GDS to the
 database and allows fill in the design's top cell, on the kit's filler
 datatype. The cost is that the extraction, which reads the database, does
-not see the fill; its capacitance is bounded below.
+not see the fill, so its effect on timing is bounded instead (below).
 
 Where fill may go. Fill is plain boxes on each layer's filler datatype (22)
 in the top cell:
@@ -1082,7 +1082,7 @@ Fill shapes and spacings (kit rules in brackets):
   the block's switched capacitance; with the fill only at the spacings
   above, grounded fill raised the clock nets' wire capacitance by 12.7% and
   the power bound to 24.76 mW, over the release 1.2 aim of 24.75 mW. With
-  the keep-out around clock wires the clock nets' capacitance rises by
+  this clearance around clock wires the clock nets' capacitance rises by
   2.7% (run records, release 1.3). The clock wires are read from the routed
   DEF (nets of ``USE CLOCK``).
 - TopMetal1: 10 x 5, then 5 x 10 and 5 x 5 um boxes (TM1Fil.a, a1), 3 um
@@ -1115,9 +1115,9 @@ final DEF in which every metal fill box of the GDS is a shape of VSS
 (``scripts/fill_bound_def.py``), and runs the sign-off's own extraction and
 timing (``parasitics``, ``slack``, ``clocks``, ``power``) on it. The
 extraction reads those shapes: the wire capacitance at the typical corner
-rose from 501.3 to 525.5 pF (+4.8%; per net: median +2.7%, 99th percentile
-+27.8%; clock nets +2.8%). A floating conductor adds less capacitance to a net than the same
-conductor held at ground (grounding it can only raise the energy that a
+rose from 501.3 to 525.5 pF (+4.8%; per net: median +2.7%, 99th
+percentile +27.8%; clock nets +2.8%). A floating conductor adds less
+capacitance to a net than the same conductor held at ground (grounding it can only raise the energy that a
 net at 1 V stores with the other nets at 0 V), and the timing treats every
 coupling capacitance as grounded, so the slack on this copy is a lower
 bound of the slack with the real, floating fill. Activ and GatPoly fill lie

@@ -122,6 +122,15 @@ Runs
      - 31 congested cells of the routing grid after global routing
      - 0 (sign-off DRC, both)
      - 2,985,257 (frozen: 1,101,375 of cells and 1,883,882 of SRAMs)
+   * - release 1.3: make signoff SIGNOFF_ARGS=--release from an empty build folder, both layouts filled, SIGNOFF PASS for both layouts (signoff-1.3.rst)
+     - 33e5a1a
+     - full sign-off of both layouts, filled GDS
+     - +0.683 (frozen), +0.457 (ECO); with the fill as grounded metal +0.645, +0.353
+     - 0
+     - +0.058 (frozen), +0.061 (ECO); with the fill +0.062, +0.069
+     - 31 congested cells of the routing grid after global routing (release 1.2's routing)
+     - 0 (sign-off DRC, main and extra rules, both)
+     - 2,985,257 (frozen, unchanged)
 
 Records: ``lanes-survey.rst`` (the choice of ``LANES``), ``rowbuf-schedule.rst``
 (the row-buffer port model), ``first-placement.rst``, ``clock-tree.rst`` (the
@@ -146,6 +155,15 @@ stage, the ECO's tap balance and hold margin, the tree's power),
 ``release_table.py`` with ``release_figures.tcl``) and ``signoff-1.2.rst``
 (the release 1.2 sign-off runs); ``register-arrivals.rst`` is regenerated
 from the release 1.2 build.
+Release 1.3: ``release-1.3-runs.rst`` (every run that decided the fill,
+failed ones too: the fill's passes and spacings, the clearance of clock
+wires, the bound on the fill's capacitance, the ECO's SRAM feeds),
+``signoff-1.3.rst`` (the release 1.3 sign-off runs, the density runs and the
+plain runs) and ``density-1.3.rst`` (density by layer and fill by layer of
+both filled layouts, from ``density_table.py``). ``moco_layout.png``, the
+README's picture, is the routed frozen layout at 6 um a pixel (``make image
+IMAGE_DEF=build/moco/6_final.def IMAGE_PNG=runs/moco_layout.png
+IMAGE_RESOLUTION=6.0``).
 Generated from the release build by the scripts named beside them:
 ``size-account.rst`` (``size_account.py``, cells by class and unit),
 ``clock-tree-levels.rst`` (``clock_tree.py``, the clock tree level by level)
