@@ -22,7 +22,8 @@ the ECO layout (`moco_eco`) gave SIGNOFF PASS and every project script
 passed on both layouts; the frozen layout's sign-off, killed there for
 memory by runs beside it, was run again alone on the same build and gave
 `SIGNOFF PASS moco`, 31 checks. The density configurations and plain DRC runs ran on the same
-build (`runs/signoff-1.3.rst`). Frozen layout unless a row says ECO; "with
+build (`runs/signoff-1.3.rst`). CI (`.ci/run`) from a fresh clone with an
+empty HOME passed at commit 4658b8e in 407 s. Frozen layout unless a row says ECO; "with
 the fill" is the sign-off's timing with the fill counted as grounded metal,
 which bounds its effect.
 
@@ -42,7 +43,7 @@ which bounds its effect.
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | routes on Metal2 to Metal5; no TopMetal2 shape in the filled GDS | sign-off routing; floorplan check |
 | static IR drop, each rail | within 3% | 0.066% VDD, 0.052% VSS (ECO 0.061%, 0.046%) | sign-off ir |
 | density of every layer the block draws, both layouts | the kit's rules | met, over the die and in every 800 um window (Metal2 36.9% to the 35% minimum); TopMetal2 0%, left to the chip | `signoff/moco_density.toml`, `moco_eco_density.toml` |
-| DRC (main and extra rules), LVS, antennas, on the filled GDS | clean | clean, both layouts, the ECO's extra rules still running at this commit; stricter antenna deck 0 violations | sign-off drc, lvs, antenna; plain runs; `make antenna-strict` |
+| DRC (main and extra rules), LVS, antennas, on the filled GDS | clean | clean, both layouts; stricter antenna deck 0 violations | sign-off drc, lvs, antenna; plain runs; `make antenna-strict` |
 | register skew, frozen / ECO | at most 0.25 / 0.30 ns (release 1.2 aim) | 0.192 / 0.259 ns; with the fill 0.193 / 0.264 ns | sign-off clocks; `make fill-timing` |
 | `clk` mean insertion delay | at most 2.5 ns (release 1.2 aim) | 2.315 ns; with the fill 2.339 ns | sign-off clocks; `make fill-timing` |
 | power at the workload, typical corner | at most 24.75 mW (release 1.2 aim) | 24.46 mW (ECO 24.21); with the fill 24.53 mW (ECO 24.29) | sign-off power; `make fill-timing` |
@@ -60,9 +61,6 @@ which bounds its effect.
 
 Open:
 
-- The kit's extra DRC rules on the ECO's filled GDS: the plain run on the
-  release build had not finished at this commit (the frozen layout's
-  passed, and so did the ECO fill of release 1.2's ECO).
 - TopMetal2's minimum density (TM2.c, 25%) fails under the density
   configurations, by design: TopMetal2 is the chip's and the block draws
   none (`signoff/pending`). The release configurations have no open item.

@@ -52,9 +52,10 @@ build; run again alone on that build with the same command, it gave
 `SIGNOFF PASS moco`, 31 checks. A first release run at e370c52 had failed only the frozen
 layout's `gatesim`, on a time-out with runs beside it; 33e5a1a doubles the
 time-outs. On the same build, the density configurations left only
-TopMetal2's minimum open on each layout, and a plain `--only drc` run of the
-frozen configuration passed the kit's main and extra rules (862) on the
-filled GDS; the ECO's plain run was still running when this was written.
+TopMetal2's minimum open on each layout, and plain `--only drc` runs of both
+release configurations passed the kit's main and extra rules (862) on the
+filled GDS. CI from a fresh clone with an empty HOME passed at commit
+4658b8e in 407 s.
 
 | figure | release 1.2 (cd53d0e) | release 1.3 (33e5a1a) | release 1.3, fill as grounded metal | aim |
 |---|---|---|---|---|
