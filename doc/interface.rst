@@ -114,38 +114,69 @@ up to column 6, with ``rec_last`` on the 14th. A frame gives 98 records. A
 framing error is a short frame, a frame without a complete row, rows beyond
 256, or a misplaced ``pix_eol``.
 
+An error counts for the first band that becomes ready after the beat that
+shows it. Band k becomes ready with the last beat of row 32k + 63 (an error on
+that beat counts for band k), or during a short frame's completion. A short
+frame's own framing error therefore goes to the first band that its completion
+makes ready.
+
 Flow control and timing
 -----------------------
 
-The block takes a row at one beat a cycle once its first beat has been taken,
-and a packet likewise. ``pix_ready`` can be low only between rows and packets,
-for these reasons:
+Once the first beat of a row has been taken, the block takes the rest of the
+row at one beat a cycle, and a packet likewise from its first payload beat.
+The one exception is a frame that ends inside a row, where the hold of its
+completion comes after the beat with ``pix_sof`` that ended it (see the
+table). Apart from that, ``pix_ready`` can be low only between rows and
+packets and between a TEMPLATE header and its payload, for these reasons:
 
 .. table:: Input hold-off
 
-   =================================  ================================================
+   =================================  =====================================================
    cause                              how long
-   =================================  ================================================
+   =================================  =====================================================
    ``rst_n`` and its synchronizer     until two ``clk`` edges after release
+   end of a row                       the cycle after its last beat
    row buffer full                    until the warp passes the row's old occupant
    band buffer full                   until the correlator finishes a band
+   beat outside a row                 while row 0 of the next frame cannot be admitted,
+                                      the cycle after the beat is taken, or the first
+                                      cycle in which it is offered after an idle cycle
+   malformed packet header            the cycle after it
    TEMPLATE payload                   until the correlator has finished every band
                                       received before the packet
-   short-frame completion             until the missing binned rows are generated
-   =================================  ================================================
+   short-frame completion             until the missing binned rows are generated. When
+                                      the frame ends inside a row, the hold comes after
+                                      the beat with ``pix_sof`` that ended it, inside the
+                                      next row or packet
+   =================================  =====================================================
 
-At 100 frames/s with evenly spaced rows the first three never occur. A
-TEMPLATE packet sent right after row 255 waits until band 6 of that frame has
-registered, up to 128,000 cycles (at 12 lanes 107,520 plus overhead), and then
-takes 4,097 cycles. A host that sends it in the idle time before a frame must
-therefore leave 132,100 cycles between the last row and the next frame, or
-the first rows of that frame (up to about 33 rows at 100 frames/s) wait at the
-source. CONFIG packets and dropped beats are never held off.
+``pix_ready`` is a register, set a cycle ahead, before the block has seen the
+next beat. It is low for the cycle after the last beat of a row, so that a
+``pix_sof`` that follows waits at the port if the frame must first be
+completed. Outside a row, while row 0 of the next frame cannot be admitted,
+it is low for one cycle around each beat, so that the first beat of a frame
+waits at the port. No data are lost, and every row is still taken at one beat
+a cycle. After reset, for example, two frames sent back to back with no
+template and ``out_ready`` high have their rows start 65 cycles apart. When
+row 255 of a frame is taken while the output is held at row 143, row 0 of the
+next frame cannot be admitted, and the dropped beats that follow are taken
+one every two cycles.
+
+At 100 frames/s with evenly spaced rows neither buffer ever fills, and the
+hold at the end of a row falls in the gap before the next row. A TEMPLATE
+packet sent right after row 255 waits until band 6 of that frame has
+registered, up to 128,000 cycles (at 12 lanes 107,520 plus overhead), and
+then takes 4,097 cycles. A host that sends it in the idle time before a frame
+must therefore leave 132,100 cycles between the last row and the next frame,
+or the first rows of that frame (up to about 33 rows at 100 frames/s) wait at
+the source. CONFIG packets and dropped beats wait for no other cause.
 
 ``out_ready`` may be low at any time. The output then stops, and in turn the
 correlator and the input, between rows, without loss. ``rec_ready`` may be low
-at any time without effect on the pixel path: records are dropped and counted
-once the 16-entry FIFO is full.
+at any time without effect on the pixel path. Records then wait in the
+16-entry FIFO and the port's register, and once both are full (17 records)
+every further record is dropped and counted.
 
 Where requests meet
 -------------------

@@ -167,9 +167,10 @@ payload beat, or a beat with ``pix_sof`` high or ``pix_pkt`` low arrives
 before its last payload beat. A malformed packet has no effect, except that a
 malformed template packet leaves no template loaded. Every packet whose
 header has type 0x02 is a template packet, even if the rest of its header is
-wrong. The beats that follow a
-malformed packet are dropped up to the next ``pix_sof``. A beat that starts a
-packet ends a frame in progress early (see Frames and rows).
+wrong. The beats that follow a malformed packet, a template header with a
+wrong length or reserved bits included, are dropped up to the next
+``pix_sof`` without waiting for the correlator. A beat that starts a packet
+ends a frame in progress early (see Frames and rows).
 
 The template packet carries T(v, u) in raster order, four binned pixels a beat
 (beat n holds row n >> 5 and columns 4(n & 31) to 4(n & 31) + 3). The first
@@ -207,11 +208,12 @@ The configuration word is:
      - 0
      - a patch whose best score is not above it is invalid
 
-A configuration packet is never held off. Its word goes into a pending
-register, which is copied into the frame's settings when the first beat of
-the next frame is accepted. The peak unit and the shift-field unit take the
-frame's settings when they start band 0 of that frame, so every band of a
-frame uses one configuration.
+A configuration packet waits only for the one-cycle holds between rows and
+packets (see Flow control), and for the completion of a frame that it ends
+early. Its word goes into a pending register, which is copied into the
+frame's settings when the first beat of the next frame is accepted. The peak
+unit and the shift-field unit take the frame's settings when they start band
+0 of that frame, so every band of a frame uses one configuration.
 
 Registration
 ------------
@@ -319,10 +321,12 @@ Records
 When a band's values are final, the shift-field unit sends 14 records, dx then
 dy of patches 0 to 6, if the frame's record_en is set. The last has
 ``rec_last`` high. The word layout is in the interface specification. Records
-pass through a 16-entry asynchronous FIFO to ``rec_clk``. When the FIFO is
-full, or while the ``rec_clk`` side is in reset, a record is dropped and
-counted, and the count (saturating at 255) goes out in bits 31 to 24 of the
-next record that is delivered. ``rec_ready`` never stalls the pixel path.
+pass through a 16-entry asynchronous FIFO to ``rec_clk`` and wait there and
+in the port's register. Once the FIFO and the port's register are full
+(17 records), or while the ``rec_clk`` side is in reset, a record is dropped
+and counted, and the count (saturating at 255) goes out in bits 31 to 24 of
+the next record that is delivered. ``rec_ready`` never stalls the pixel
+path.
 
 Schedules
 ---------
@@ -339,7 +343,7 @@ patch pixels in raster order, one pixel a cycle, broadcast to every lane.
 Batches run back to back. At the end of a batch the accumulators are copied
 into score registers, which are read out serially to the peak unit while the
 next batch runs. A band therefore takes 7 x ceil(169 / LANES) x 1024 cycles
-plus a small overhead:
+plus an overhead of at most 100 cycles:
 
 .. list-table:: Band registration time
    :header-rows: 1
@@ -360,10 +364,46 @@ plus a small overhead:
      - 8
      - 57,344
 
-Every value is below the band period at 100 frames/s, 1,030,000 / 8 =
-128,750 cycles, and the specification's limit of 128,000. A band whose frame
-has no template streams 169 zero scores a patch instead, in 1,183 cycles a
-band.
+The overhead is counted from the edge at which the last beat of raw row
+32k + 63 is taken on ``pix_`` to the edge at which the band's ``rec_last``
+record is taken on ``rec_``, with the correlator idle and a slot free when the
+band becomes ready, and ``rec_ready`` high. Batches and patches follow each
+other without a gap. At 13 lanes the steps below add up to 86 to 88 cycles,
+with the phase of ``rec_clk``, and the worst band of the testbench's
+``workload`` test takes 88 cycles more than the formula:
+
+.. list-table:: Band overhead at 13 lanes
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - last beat of raw row 32k + 63 taken
+     - band in the ready queue, correlator started
+     - 14
+   * - correlator started
+     - first pixel, once the first template and patch words are in
+     - 5
+   * - last pixel
+     - last score, through the lane pipeline and the read-out of the last
+       batch (13 scores)
+     - 17
+   * - last score
+     - result of patch 6 from the peak unit
+     - 8
+   * - result of patch 6
+     - first record of the band written into the FIFO
+     - 9
+   * - first record written
+     - ``rec_last`` record taken on ``rec_``, after the crossing and 14
+       records at one a ``rec_clk`` cycle (16 to 17 ``rec_clk`` cycles)
+     - 33 to 35
+
+If the pointer synchronizer of the FIFO takes one more ``rec_clk`` edge, the
+last step takes 2 cycles more. Every value is below the band period at
+100 frames/s, 1,030,000 / 8 = 128,750 cycles, and the specification's limit
+of 128,000, also with the overhead. A band whose frame has no template
+streams 169 zero scores a patch instead, in 1,183 cycles a band.
 
 Template feed
 ~~~~~~~~~~~~~
@@ -420,9 +460,17 @@ cycles from read address to output register.
 Flow control
 ~~~~~~~~~~~~
 
-``pix_ready`` is a register. It falls only between rows and packets, and a
-row or packet whose first beat is taken is taken at one beat a cycle. The
-first beat of a row r of frame F is taken only when:
+``pix_ready`` is a register, set a cycle before the block sees the beat that
+it lets in. A row whose first beat is taken is taken at one beat a cycle, and
+a packet likewise from its first payload beat. ``pix_ready`` falls for the
+cycle after the last beat of every row, so that a ``pix_sof`` that follows
+waits at the port if the frame must first be completed. Outside a row, while
+row 0 of the next frame cannot be admitted, it falls for the cycle after each
+beat taken, and for the first cycle of a beat offered after an idle cycle, so
+that the first beat of a frame waits at the port. A malformed packet header
+is followed by one cycle with ``pix_ready`` low. None of these loses data, and
+a row is still taken at one beat a cycle. The first beat of a row r of frame F
+is taken only when:
 
 * the row buffer slot is free: r + 256 F - 128 is below the oldest row that
   the warp can still read, which is the global index of
@@ -434,9 +482,15 @@ first beat of a row r of frame F is taken only when:
 
 The header beat of a template packet is taken, and its payload only once the
 correlator has finished every band received before it. Configuration packets
-and dropped beats are never held off. The completion of a short frame is
+and dropped beats wait for no other cause. The completion of a short frame is
 generated under the band-buffer rule alone, before the beat that ended the
-frame is processed.
+frame is processed. A ``pix_sof`` that arrives inside a row finds
+``pix_ready`` high and is taken, so the hold of the completion comes after it,
+inside the next row or packet. For example, when the first frame after reset,
+with no template, has 100 rows and 20 beats of row 100 and is followed by a
+frame, beat 1 of the new frame's row 0 waits 15,265 cycles. Apart from this
+case and the template payload, ``pix_ready`` falls only between rows and
+packets.
 
 The shift-field unit has three band slots. A band starts in the correlator
 only when a slot is free, and a slot is freed once the field stream has passed
@@ -477,6 +531,12 @@ A ``rec_rst_n`` reset alone clears the record port and the FIFO (both
 pointers). The unread entries are lost without being counted. While the
 ``rec_clk`` side is in reset, the ``clk`` side drops and counts records, and
 the pixel path runs on.
+
+At power-up, both resets must be asserted together across at least one
+``clk`` edge. The drop count of the FIFO's write side has no reset, so that
+drops pending at either reset alone are still counted, and it is cleared only
+while both sides are in reset. Without that edge, the first record after
+power-up can report drops that never happened.
 
 The crossings are the two reset synchronizers, the reset-status synchronizers
 in each direction, and the FIFO's Gray-coded pointers. Each is bounded by a
