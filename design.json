@@ -6,6 +6,7 @@
     "rtl/moco_clock_gate.sv",
     "rtl/moco_sync.sv",
     "rtl/moco_reset_sync.sv",
+    "rtl/moco_reset_retime.sv",
     "rtl/moco_input.sv",
     "rtl/moco_binning.sv",
     "rtl/moco_correlator_window.sv",

@@ -41,6 +41,18 @@ module moco #(
     .rst_n_sync (rst_n_sync)
   );
 
+  // The shift-field band unit and the record FIFO's write side take rst_n
+  // two edges later, at a clk edge. An assertion then never changes what the
+  // FIFO's pointers, words and drop count load, which rst_n leaves alone.
+  logic record_rst_n;
+
+  moco_reset_retime u_record_reset_sync (
+    .clk           (clk),
+    .rst_n         (rst_n_sync),
+    .test_mode     (test_mode),
+    .rst_n_retimed (record_rst_n)
+  );
+
   // Scan chains are stitched in the layout, which drives scan_out from
   // the last flop of each chain. Until then the outputs are tied low and
   // scan_in is unused.
@@ -288,6 +300,7 @@ module moco #(
   moco_field u_field (
     .clk                (clk),
     .rst_n              (rst_n_sync),
+    .record_rst_n       (record_rst_n),
     .scan_en            (scan_en),
     .cfg_smooth_en      (cfg_smooth_en),
     .cfg_record_en      (cfg_record_en),
@@ -365,7 +378,7 @@ module moco #(
 
   moco_record u_record (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .record_rst_n (record_rst_n),
     .rec_clk      (rec_clk),
     .rec_rst_n    (rec_rst_n),
     .test_mode    (test_mode),

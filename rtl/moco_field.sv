@@ -2,6 +2,7 @@
 module moco_field (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        record_rst_n,
   input  logic        scan_en,
 
   // frame settings
@@ -52,7 +53,7 @@ module moco_field (
 
   moco_field_band u_band (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (record_rst_n),
     .scan_en            (scan_en),
     .cfg_smooth_en      (cfg_smooth_en),
     .cfg_record_en      (cfg_record_en),

@@ -1,7 +1,7 @@
 // Record path: reset synchronizers, the two sides of the FIFO and the rec_ port
 module moco_record (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        record_rst_n,
   input  logic        rec_clk,
   input  logic        rec_rst_n,
   input  logic        test_mode,
@@ -19,7 +19,7 @@ module moco_record (
   output logic        rec_last
 );
 
-  logic              pixel_reset_n;
+  logic              write_reset_async_n;
   logic              write_reset_n;
   logic              read_reset_n;
   logic [4:0]        write_gray;
@@ -29,19 +29,21 @@ module moco_record (
   logic              read_running;
   logic [15:0][32:0] fifo_words;
 
-  // rst_n in clk, and rec_rst_n in both domains
-  moco_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (pixel_reset_n)
-  );
-
+  // rec_rst_n in both domains. On the clk side it is retimed to a clk edge,
+  // as rst_n is for record_rst_n, because the drop count and the words have
+  // no reset.
   moco_reset_sync u_write_reset_sync (
     .clk        (clk),
     .rst_n      (rec_rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (write_reset_n)
+    .rst_n_sync (write_reset_async_n)
+  );
+
+  moco_reset_retime u_write_retime_sync (
+    .clk           (clk),
+    .rst_n         (write_reset_async_n),
+    .test_mode     (test_mode),
+    .rst_n_retimed (write_reset_n)
   );
 
   moco_reset_sync u_rec_reset_sync (
@@ -54,7 +56,7 @@ module moco_record (
   moco_record_write u_write (
     .clk           (clk),
     .scan_en       (scan_en),
-    .pixel_reset_n (pixel_reset_n),
+    .pixel_reset_n (record_rst_n),
     .write_reset_n (write_reset_n),
     .rec_wr_valid  (rec_wr_valid),
     .rec_wr_data   (rec_wr_data),

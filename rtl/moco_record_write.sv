@@ -4,6 +4,10 @@
 // next word written. After rst_n a flush request stays up until the rec_clk
 // side answers that it has skipped every unread word, and records that come
 // in the meantime are dropped and counted, so that the flush has an end.
+// Both resets reach this side retimed to a clk edge, like the shift-field
+// band unit's, because the pointers, words and drop count that a reset leaves
+// alone load from logic that it changes. An assertion between edges would
+// split those loads.
 module moco_record_write (
   input  logic              clk,
   input  logic              scan_en,

@@ -75,7 +75,7 @@ reason = "every flop is swapped for its scan twin after the floorplan, and the c
 scheme = "reset"
 from = ["rst_n", "rec_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; the shift-field band unit and the record FIFO's write side take their resets retimed by two more clk edges (moco_reset_retime), so that an assertion changes the logic that loads the FIFO pointers, words and drop count only at a clk edge"
 
 [[crossing]]
 scheme = "other"
