@@ -521,6 +521,8 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
     foreach tap $tap_names {
       set inst [$block findInst $tap]
       set pins [tap_registers [[$inst findITerm X] getNet]]
+      # a tap that feeds only SRAM clock buffers is set by the SRAM leads below
+      if {![llength $pins]} continue
       set step [expr {max(1, [llength $pins] / $clock_trim_tap_sample)}]
       set sample {}
       for {set i 0} {$i < [llength $pins]} {incr i $step} {

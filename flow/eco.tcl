@@ -274,6 +274,8 @@ set tap_samples [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^clk_tap_(strip_(west|east)|[0-9]+_[0-9]+)$} [$inst getName]]} continue
   set pins [tap_registers [[$inst findITerm X] getNet]]
+  # a tap that feeds only SRAM clock buffers is set by the SRAM leads below
+  if {![llength $pins]} continue
   set step [expr {max(1, [llength $pins] / $eco_tap_sample)}]
   set sample {}
   for {set i 0} {$i < [llength $pins]} {incr i $step} {
