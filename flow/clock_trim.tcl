@@ -638,18 +638,21 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
 }
 say "trim: $trim_cells_added buffers added, $trim_cells_removed taken out, $trim_resized resized"
 
-# hold at both corners on the extracted wires
+# slew, then hold at both corners, on the extracted wires
 snapshot
 set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $repair_slew_margin
+set slew_cells [expr {[llength [$block getInsts]] - $cells_before}]
+say "trim slew repair: $slew_cells cells added"
 repair_timing -hold -hold_margin $hold_margin
-set hold_cells 0
+set hold_cells [expr {-$slew_cells}]
 foreach inst [$block getInsts] {
   if {![dict exists $before_cells [$inst getName]]} {
     incr hold_cells
   }
 }
 say "trim hold repair: $hold_cells cells added"
-route_changes "hold repair"
+route_changes "slew and hold repair"
 global_route -end_incremental
 # no net may be left without wires
 set open_nets {}

@@ -352,7 +352,7 @@ puts "eco: taps_balanced $taps_changed"
 # repair
 # Fillers make way for new cells, and are put back where they still fit.
 remove_fillers
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 

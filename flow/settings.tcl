@@ -52,6 +52,11 @@ set route_adjustment 0.3
 # Global routing keeps more of Metal2 and Metal3 free, where the pins and the
 # rails' vias crowd, so that detailed routing finishes sooner.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The repairs on the routed wires' extraction, in the clock trim and in the
+# ECO, keep this share (%) of the slew limit spare. On an SRAM data input the
+# sign-off's extraction gave 10% more slew than the router's extraction, past
+# the sign-off's limit.
+set repair_slew_margin 12
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
