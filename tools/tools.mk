@@ -17,6 +17,9 @@ SIMULATE = $(POPPY) sim
 # which are read as libraries.
 SIMULATE_GATES = $(SIMULATE) --threads $(THREADS) -nospecify +define+FUNCTIONAL
 SIMULATE_LIBRARY = -v
+# the root module of a run, and the seed of its random draws
+SIMULATE_TOP = --top
+SIMULATE_SEED = --seed
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through a
 # link and inputs in its working folder, so it runs in the real folder behind
