@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include scripts/scan.mk
+include scripts/rdc.mk
 include eco/eco.mk
 
 # design
@@ -240,6 +241,7 @@ signoff: fill views pin-orders frozen-manifest
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) --out build/signoff/moco || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory rdc-sim || status=1; \
 	$(MAKE) --no-print-directory check-layout EARLY_DEF=$(FINAL).def LAYOUT_GDS=$(RESULTS_DIR)/6_filled.gds || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	wait $$antenna || status=1; cat $(RESULTS_DIR)/antenna_strict.txt; \
@@ -294,6 +296,8 @@ ci-flow: scan
 	$(MAKE) --no-print-directory scan-sim-fails SCAN_NETLIST=$(CI_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim SCAN_NETLIST=$(CI_STAGE).v || status=1; \
 	$(MAKE) --no-print-directory reset-x-sim-fails || status=1; \
+	$(MAKE) --no-print-directory rdc-sim || status=1; \
+	$(MAKE) --no-print-directory rdc-sim-fails || status=1; \
 	$(MAKE) --no-print-directory check-clock-fails || status=1; \
 	$(MAKE) --no-print-directory kit-update-fails || status=1; \
 	$(MAKE) --no-print-directory antenna-strict-fails || status=1; \

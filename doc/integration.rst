@@ -175,10 +175,10 @@ carry the insertion delay in their arcs.
 ``rst_n`` and ``rec_rst_n`` are asserted asynchronously and released through
 two-stage synchronizers inside the block, so they need no timing at the
 chip level beyond a release within one period of its clock (9.7 ns bound).
-At power-up, both resets must be asserted together across at least one
-``clk`` edge. The record FIFO's drop count has no reset of its own and is
-cleared only while both sides of the block are in reset. Without that edge,
-the first record after power-up can report drops that never happened.
+At power-up, both resets must be asserted together across at least three
+``clk`` edges. The record FIFO's drop count has no reset of its own and is
+cleared only while both sides of the block are in reset. Without that, the
+first record after power-up can report drops that never happened.
 
 Scan
 ----

@@ -198,11 +198,14 @@ Where requests meet
    CONFIG packet and frames in flight   frames received before it keep their settings,
                                         even where their bands register after the packet
    record and full FIFO                 the new record is dropped and counted
-   ``rst_n`` with records in the FIFO   unread entries are skipped and counted in the
-                                        next record delivered. A record already offered
-                                        stays valid until taken
-   ``rec_rst_n`` with records queued    the FIFO is emptied without count. Records that
-                                        arrive during the reset are dropped and counted
+   ``rst_n`` with records in the FIFO   unread entries, and records written in the three
+                                        ``clk`` edges after the assertion, are skipped and
+                                        counted in the next record delivered. A record
+                                        already offered stays valid until taken
+   ``rec_rst_n`` with records queued    the FIFO is emptied without count, with any record
+                                        written in the three ``clk`` edges after the
+                                        assertion. Records that arrive later during the
+                                        reset are dropped and counted
    ===================================  ===================================================
 
 Resets

@@ -515,28 +515,41 @@ Resets and clocks
      - record FIFO read side and ``rec_`` port
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. In ``test_mode`` both synchronizers are
-bypassed.
+synchronizer in its own domain. The shift-field band unit and the record
+FIFO's write side take their resets from those synchronizers through two
+more ``clk`` stages (``moco_reset_retime``), so they see an assertion, and a
+release, two or three ``clk`` edges later and always just after an edge. The
+FIFO's write pointers, words and drop count are left alone by one reset or
+both, and they load from logic that these resets clear. Were that logic
+cleared between edges, a register could take some bits of the old value and
+some of the new, for example a write pointer that no longer matches its Gray
+copy. In ``test_mode`` every synchronizer and retiming stage is bypassed.
 
 A ``rst_n`` reset clears the pixel path: the frame state, the configuration
 (to its reset values) and the template, which is forgotten. While it is
 asserted, and until the synchronizer releases it, ``pix_ready`` and
-``out_valid`` are low. The record FIFO's write side stops. Its read side
-notices the reset through a synchronized status bit, moves its read pointer to
-the stopped write pointer and counts the entries that it skips as dropped. The
-write pointer is reset only by ``rec_rst_n``, so that the read side never sees
-a pointer jump. A record already offered on ``rec_`` stays valid until taken.
+``out_valid`` are low. The record FIFO's write side stops within three ``clk``
+edges of the assertion. Records that the shift-field unit gives until then
+are written or dropped as usual. The read side notices the reset through a
+synchronized status bit within five ``rec_clk`` edges of the assertion, and
+until then can still move FIFO entries onto the port. It then moves its read
+pointer to the stopped write pointer and counts the entries that it skips as
+dropped. The write pointer is reset only by ``rec_rst_n``, so that the read
+side never sees a pointer jump. A record already offered on ``rec_`` stays
+valid until taken.
 
 A ``rec_rst_n`` reset alone clears the record port and the FIFO (both
-pointers). The unread entries are lost without being counted. While the
-``rec_clk`` side is in reset, the ``clk`` side drops and counts records, and
-the pixel path runs on.
+pointers). The unread entries are lost without being counted, and so are the
+records that the ``clk`` side writes before its reset takes effect, within
+three ``clk`` edges of the assertion. While the ``clk`` side is in reset, it
+drops and counts records, and the pixel path runs on.
 
-At power-up, both resets must be asserted together across at least one
-``clk`` edge. The drop count of the FIFO's write side has no reset, so that
+At power-up, both resets must be asserted together across at least three
+``clk`` edges. The drop count of the FIFO's write side has no reset, so that
 drops pending at either reset alone are still counted, and it is cleared only
-while both sides are in reset. Without that edge, the first record after
-power-up can report drops that never happened.
+while both sides are in reset, which the retiming stages see from the second
+edge. Without that, the first record after power-up can report drops that
+never happened.
 
 The crossings are the two reset synchronizers, the reset-status synchronizers
 in each direction, and the FIFO's Gray-coded pointers. Each is bounded by a

@@ -561,3 +561,176 @@ output, for these reasons:
 
 The margins quoted were measured with probes bound into the design for this
 purpose only, outside the testbench.
+
+Reset during a record write
+---------------------------
+
+Either reset may be asserted alone and at any moment (Tramore-MOCO
+specification, section Resets and clocks), and so also just before the
+``clk`` edge at which the record FIFO takes a record. The FIFO's ``clk``-side
+registers that the reset leaves alone must then not load from logic that the
+reset changes at once. These are the write pointers, which only ``rec_rst_n``
+clears, the words and the drop count. Such a register samples an input that
+is still moving, so some of its bits take the new value and some the old. A
+zero-delay simulation cannot show this, because every register there sees
+the reset at the same instant. This test therefore runs the record path on
+cell models that turn such a load into an unknown.
+
+Set-up
+~~~~~~
+
+The record unit (``moco_record``) and the shift-field band unit
+(``moco_field_band``) are synthesized each on its own by the project's
+synthesis script, with the top set to the unit, and run as netlists. The rest
+of the block runs as RTL. The flops and the clock gate of both netlists run on
+our own models in ``tb/moco_rdc_cells.sv``, which carry the kit's cell and pin
+names and are read as sources, so they take precedence over the kit's models.
+The combinational cells come from the kit's models, read as a library. A flop
+type or clock gate in a netlist without a model stops the test.
+
+The testbench (``moco_rdc_tb`` in ``tb/moco_rdc_tb.sv``) notes the time at
+which it asserts the reset, and the models act on what changes in that time
+step. In a zero-delay run every change that the assertion causes lies in that
+step, and nothing else changes before the next clock edge. A ``rec_clk`` edge
+in the same step would hide the rule, so it fails the run.
+
+.. table:: Cell models at the first active clock edge after the assertion
+
+   ===========================================  ==============================================
+   input                                        result
+   ===========================================  ==============================================
+   D of a flop changed at the assertion         x, unless the flop's own reset holds it
+   the same, in a synchronizer's first stage    0 or 1 at random, drawn from the run's seed
+   (name holds ``stage1``, ``sync1``,
+   ``first_stage`` or ``meta``)
+   GATE of the clock gate changed at the        an x pulse on GCLK while CLK is high
+   assertion
+   clock input of a flop goes through x         x, unless D equals Q
+   ===========================================  ==============================================
+
+Only a net change counts, so that a glitch inside the step in the zero-delay
+netlist is not taken for a moving input. Every injection prints a line that
+starts with ``rdc:`` and names the instance.
+
+Stimulus and runs
+~~~~~~~~~~~~~~~~~
+
+``model/rdc_case.py`` writes the stimulus and the expected records from the
+reference model into ``build/rdc/case``. Before the reset there is a CONFIG
+packet with ``record_en`` set, a TEMPLATE packet and one frame at full rate.
+After a ``rst_n`` there is a new template and a new frame of the same scene,
+moved otherwise. At power-up both resets are held low together for 16 ``clk``
+cycles. The testbench counts the records offered on ``rec_wr_valid`` between
+``u_field`` and ``u_record`` and asserts the reset 0.1 ns before the ``clk``
+edge of offer n, which moves the write pointer from n - 1 to n. ``rst_n`` is
+held for 8 ``clk`` cycles and ``rec_rst_n`` for 4 ``rec_clk`` cycles, and
+``rec_ready`` stays high.
+
+.. table:: Runs
+
+   ================  ===========  =======  ================  ======================================
+   run               reset        offer    write pointer     notes
+   ================  ===========  =======  ================  ======================================
+   ``rst_n:8``       rst_n        8        7 to 8            band 0 of the first frame
+   ``rst_n:24``      rst_n        24       23 to 24          word 7 already holds record 8
+   ``rec_rst_n:8``   rec_rst_n    8        7 to 8            word 0 holds record 1
+   ``rec_rst_n:16``  rec_rst_n    16       15 to 16          every bit of the pointer moves
+   ================  ===========  =======  ================  ======================================
+
+Every run is made with seeds 1 and 2. Seed 2 makes the first stages on the
+``clk`` side's path from ``rec_rst_n`` keep the old value, which is the latest
+that the ``clk`` side can see that reset. A band of records takes about 93,000
+cycles, so the check stops two whole bands after the reset. The rest of the
+frames is not checked.
+
+.. table:: Checks
+
+   =========================  ================================================================
+   item                       check
+   =========================  ================================================================
+   FIFO registers             no ``write_pointer``, ``write_gray``, ``dropped`` or
+                              ``fifo_word`` register of ``u_record`` (synchronizer stages
+                              aside) turns from known to x from the assertion on. Each of the
+                              four groups must be found in the netlist
+   offers                     every record offered equals the model's, in order, and
+                              ``rec_wr_valid`` is never x
+   records before the reset   each is the next expected record and reports 0 dropped
+   after ``rst_n``            the record on the port at the assertion comes first, and records
+                              from before the reset may follow in order up to ``rec_clk`` edge
+                              6 after the assertion. Then come the 28 records of bands 0 and 1
+                              of the new frame, in order, equal to the model's and free of x.
+                              The first reports the records offered before the release less
+                              those of them delivered (and less any drops already reported),
+                              up to 255
+   after ``rec_rst_n``        the first record was offered at or after the assertion. It
+                              reports at least the offers from the fourth ``clk`` edge after
+                              the assertion up to it and at most those from the first edge.
+                              The records then follow in order, equal to the model's, with 0
+                              dropped, to the end of the second whole band
+   the run                    a missing case file or netlist, a time-out at 600,000 ``clk``
+                              cycles or a run that ends without its verdict line fails
+   =========================  ================================================================
+
+Two of these bounds are readings of the specification. The ``rec_clk`` side
+notices a ``rst_n`` through a synchronized status bit and may load records
+from the FIFO until it does. The status bit may be set up to three ``clk``
+edges late (two ``rec_clk`` edges), and the first stage of its synchronizer
+may resolve an edge late, so a record loaded up to ``rec_clk`` edge 5 and
+delivered at edge 6 still counts as one from before the reset. The ``clk``
+side likewise learns of a ``rec_rst_n`` through a two-stage synchronizer. When
+its first stage keeps the old value, records are taken into the FIFO at the
+first three ``clk`` edges and lost without being counted, so the lower bound
+starts at the fourth edge.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+``make rdc-sim`` synthesizes both units from the RTL files of ``design.json``
+and makes the eight runs one after the other, with the netlists, the case and
+a log a run (``<reset>_<offer>_seed<seed>.log``) in ``build/rdc``. It prints
+the verdict line of each run with its time, and fails if any run fails.
+``RDC_SEEDS`` and ``RDC_RUNS`` select other seeds and runs.
+
+``make rdc-sim-fails`` applies ``tests/cases/rdc_fault.patch`` to a copy of
+``rtl/`` and ``design.json`` in ``build/rdc/fault`` and makes the same runs.
+Each must fail on an unknown FIFO register or a wrong record. The patch takes
+the retimed record reset out again, back to the RTL of release 1.3, so the
+target runs on a tree that holds the retimed reset.
+
+Results
+~~~~~~~
+
+On the RTL of release 1.3 every run fails. After a ``rst_n`` the pointers are
+loaded in part, with bits 3 to 0 of ``write_pointer`` and bit 3 of
+``write_gray`` unknown, as in a split capture of 01111 and 01100.
+``rec_valid`` then turns unknown and no record comes after the reset. After a
+``rec_rst_n`` the drop count takes x in bit 0 and then in the others, and the
+first record after the reset reports an unknown number dropped. With the
+retimed record reset every run passes.
+
+.. table:: Runs on both RTL versions, seed 1 (seed 2 where it differs)
+
+   ================  ==========================================  =============================================
+   run               release 1.3                                 retimed record reset
+   ================  ==========================================  =============================================
+   ``rst_n:8``       x into ``write_pointer[3:0]`` and           pass. 9 offered before the reset, 4 delivered,
+                     ``write_gray[3]``, x pulse from the word    the first record after reports 5 dropped
+                     clock gate, ``rec_valid`` x, time-out
+   ``rst_n:24``      the same, and word 7 (record 8) x           pass, 6 dropped (25 offered, 19 delivered)
+   ``rec_rst_n:8``   x into ``dropped[0]``, word 0 x, first      pass, 5 dropped within 4 to 7 (seed 2: 4)
+                     record after the reset ``Xx004877``
+   ``rec_rst_n:16``  the same, first record ``xx005075``         pass, 11 dropped within 10 to 13 (seed 2: 10)
+   ================  ==========================================  =============================================
+
+A run takes 5 to 14 s with the simulator on four threads, and ``make rdc-sim``
+takes 60 to 80 s with both syntheses. A run on the RTL of release 1.3 that
+loses its record port runs into the time-out, which is the longest.
+
+The test does not cover everything. Only the two units run as netlists. The
+rest of the block is RTL, whose registers load normally at an edge through x
+and never take an unknown. Only the assertion is modelled, not the release, and only
+one reset a run. The runs cover four write positions, two seeds and two bands
+after each reset, with ``rec_ready`` high, so no FIFO-full drop meets a reset.
+The watched registers are found by name, and the testbench reads
+``rec_wr_valid`` inside ``moco`` by name too, so a renamed register or net
+makes the run fail rather than pass.
