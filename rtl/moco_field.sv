@@ -40,6 +40,14 @@ module moco_field (
   output logic        rec_wr_last
 );
 
+  // The band unit takes rst_n two or three clk edges late. The slots and the
+  // stream stay in reset until it has been reset too, because after an rst_n
+  // pulse shorter than a clk period they could otherwise come out first and
+  // take a value of the band that the reset cut off.
+  logic        slot_rst_n;
+
+  assign slot_rst_n = rst_n && record_rst_n;
+
   logic        value_valid;
   logic [6:0]  value_x;
   logic [6:0]  value_y;
@@ -79,7 +87,7 @@ module moco_field (
 
   moco_field_slots u_slots (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slot_rst_n),
     .scan_en        (scan_en),
     .band_start     (band_start),
     .slot_free      (slot_free),
@@ -97,7 +105,7 @@ module moco_field (
 
   moco_field_stream u_stream (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slot_rst_n),
     .scan_en        (scan_en),
     .slot_head      (slot_head),
     .slot_final     (slot_final),
