@@ -198,14 +198,17 @@ Where requests meet
    CONFIG packet and frames in flight   frames received before it keep their settings,
                                         even where their bands register after the packet
    record and full FIFO                 the new record is dropped and counted
-   ``rst_n`` with records in the FIFO   unread entries, and records written in the three
-                                        ``clk`` edges after the assertion, are skipped and
-                                        counted in the next record delivered. A record
+   ``rst_n`` with records in the FIFO   entries moved onto the port within five ``rec_clk``
+                                        edges of the assertion are delivered in order. The
+                                        other unread entries, and records written in the
+                                        three ``clk`` edges after the assertion, are skipped
+                                        and counted in the next record delivered. A record
                                         already offered stays valid until taken
    ``rec_rst_n`` with records queued    the FIFO is emptied without count, with any record
                                         written in the three ``clk`` edges after the
-                                        assertion. Records that arrive later during the
-                                        reset are dropped and counted
+                                        assertion and the drops that it carries. Records
+                                        that arrive later during the reset are dropped and
+                                        counted
    ===================================  ===================================================
 
 Resets

@@ -517,8 +517,11 @@ Resets and clocks
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The shift-field band unit and the record
 FIFO's write side take their resets from those synchronizers through two
-more ``clk`` stages (``moco_reset_retime``), so they see an assertion, and a
-release, two or three ``clk`` edges later and always just after an edge. The
+more ``clk`` stages (``moco_reset_retime``), so they see an assertion two or
+three ``clk`` edges later, always just after an edge, and a release exactly
+two ``clk`` edges after the synchronizer's. The shift-field slots and stream
+are reset by both, so they never leave reset before the band unit has been
+reset, even after an ``rst_n`` pulse shorter than a ``clk`` period. The
 FIFO's write pointers, words and drop count are left alone by one reset or
 both, and they load from logic that these resets clear. Were that logic
 cleared between edges, a register could take some bits of the old value and
@@ -541,12 +544,17 @@ valid until taken.
 A ``rec_rst_n`` reset alone clears the record port and the FIFO (both
 pointers). The unread entries are lost without being counted, and so are the
 records that the ``clk`` side writes before its reset takes effect, within
-three ``clk`` edges of the assertion. While the ``clk`` side is in reset, it
-drops and counts records, and the pixel path runs on.
+three ``clk`` edges of the assertion, with the drops pending that such a
+record carries. While the ``clk`` side is in reset, it drops and counts
+records, and the pixel path runs on. The read side leaves reset two
+``rec_clk`` edges after the release and samples the write pointer through two
+more stages, so at the specified 50 MHz the ``clk`` side's reset has cleared
+the pointer long before.
 
 At power-up, both resets must be asserted together across at least three
 ``clk`` edges. The drop count of the FIFO's write side has no reset, so that
-drops pending at either reset alone are still counted, and it is cleared only
+drops pending at either reset alone are still counted (but for a record
+written just after a ``rec_rst_n``, as above), and it is cleared only
 while both sides are in reset, which the retiming stages see from the second
 edge. Without that, the first record after power-up can report drops that
 never happened.
