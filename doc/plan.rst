@@ -520,8 +520,10 @@ FIFO's write side take their resets from those synchronizers through two
 more ``clk`` stages (``moco_reset_retime``), so they see an assertion two or
 three ``clk`` edges later, always just after an edge, and a release exactly
 two ``clk`` edges after the synchronizer's. The shift-field slots and stream
-are reset by both, so they never leave reset before the band unit has been
-reset, even after an ``rst_n`` pulse shorter than a ``clk`` period. The
+are reset by both. After an ``rst_n`` pulse shorter than a ``clk`` period
+they can leave reset an edge before the band unit is reset and take a value
+of the band that the reset cut off, and the band unit's reset clears them
+again. The
 FIFO's write pointers, words and drop count are left alone by one reset or
 both, and they load from logic that these resets clear. Were that logic
 cleared between edges, a register could take some bits of the old value and

@@ -40,10 +40,11 @@ module moco_field (
   output logic        rec_wr_last
 );
 
-  // The band unit takes rst_n two or three clk edges late. The slots and the
-  // stream stay in reset until it has been reset too, because after an rst_n
-  // pulse shorter than a clk period they could otherwise come out first and
-  // take a value of the band that the reset cut off.
+  // The band unit takes rst_n two or three clk edges late, so the slots and
+  // the stream are reset by both resets. After an rst_n pulse shorter than a
+  // clk period they can leave reset an edge before the band unit is reset and
+  // take a value of the band that the reset cut off; the band unit's reset
+  // then clears them again.
   logic        slot_rst_n;
 
   assign slot_rst_n = rst_n && record_rst_n;
