@@ -197,3 +197,56 @@ untouched, so the pin orders rebuild unchanged; the gates' ``SCE`` stays on
 ``scan_en``, so in shift every gate is open and the balanced tree serves both
 modes; the cell aim of release 1.2 is release 1.1's count, which the removed
 hand-placed gate buffers (1,373) leave room for.
+
+Release 1.4 review
+------------------
+
+Release 1.3's record FIFO loaded registers that a reset leaves alone from
+logic that the reset clears between clock edges (RV-9). The retimed record
+reset that mends it was then reviewed against the specification's sections
+"Records" and "Resets and clocks" and the RTL, with cases worked cycle by
+cycle and shown in short simulations of the RTL; four faults were shown and
+fixed.
+
+.. list-table:: Review of the release 1.4 change
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-9
+     - Seven records in the FIFO (write pointer 00111, Gray 00100) and the 8th offered when ``rst_n`` falls in the setup window of the ``clk`` edge. The synchronizer clears the band unit's ``busy`` and ``step`` and sets ``flush_request`` at once, so ``accept`` falls between edges while the pointers, the word gate and the drop count load on it. A split capture (01111 against 01100) sends stale records of the previous frame after the reset, with a wrong drop count; a ``rec_rst_n`` in a write splits the drop count and the words alike
+     - high
+     - The band unit and the FIFO's write side take each reset through two more ``clk`` stages (``moco_reset_retime``), so an assertion reaches them only just after an edge
+     - ``make rdc-sim`` (runs ``rst_n:8``, ``rst_n:24``, ``rec_rst_n:8``, ``rec_rst_n:16``) and ``make rdc-sim-fails`` on release 1.3's RTL
+   * - RV-10
+     - ``rst_n`` low for 0.2 ns just before edge E. The synchronizer releases after E+1, but the retiming's first stage samples the falling ``rst_n_sync`` late and the band unit is reset only just after E+2. The slots, out of reset at E+2, take the aborted band's last value, and band 0 of the next frame goes to slot 1 while the stream reads slot 0: the output is wrong until the next ``rst_n``
+     - high
+     - The slots and the stream are reset by ``rst_n_sync`` and the retimed reset together, so the band unit's reset clears them again
+     - ``make rdc-sim`` run ``rst_n_pulse:26`` with the output compared to the model's, and its failing case ``tests/cases/rdc_slot_fault.patch`` in ``make rdc-sim-fails``
+   * - RV-11
+     - ``rec_ready`` low, the FIFO full and 5 records dropped. One record is taken, then ``rec_rst_n`` falls. At the second ``clk`` edge the write side still takes a record, which clears the drop count into its word, and the word is lost with the reset: the first record after reports 2 dropped where release 1.3 reported 8
+     - medium
+     - The specification and the interface say that a record written in the three ``clk`` edges after a ``rec_rst_n`` is lost with the drops that it carries, as the unread entries are
+     - Documents only; no run has drops pending at a reset (verification plan, section "Reset during a record write")
+   * - RV-12
+     - Six records queued with record 0 on the port, ``rec_ready`` rising with ``rst_n``: records 1 to 3 from the FIFO are still delivered, while the interface's table said that only a record already offered stays
+     - medium
+     - The interface's table says that entries moved onto the port within five ``rec_clk`` edges of the assertion are delivered in order
+     - ``make rdc-sim`` (records from before the reset accepted up to ``rec_clk`` edge 6)
+   * - RV-13
+     - The specification said that the retimed resets see a release two or three edges late; the release comes exactly two ``clk`` edges after the synchronizer's
+     - low
+     - Wording of the specification's section "Resets and clocks"
+     - None needed
+
+Checked and held: an ``rst_n`` of a ``clk`` period or more resets the band
+unit and the write side for at least a cycle; after a release the pixel
+units come out two edges before the band unit, and no patch can come that
+soon; a patch result at the assertion is cleared by the band unit's reset
+before any record can be written; the flush counts every skipped entry and
+record dropped meanwhile; at power-up from an unknown state both resets
+across three ``clk`` edges clear the drop count; in ``test_mode`` both
+retiming stages are bypassed.

@@ -576,6 +576,16 @@ zero-delay simulation cannot show this, because every register there sees
 the reset at the same instant. This test therefore runs the record path on
 cell models that turn such a load into an unknown.
 
+A short ``rst_n`` pulse is a case of its own. The band unit takes ``rst_n``
+through the retiming stages, and when their first stage samples the falling
+``rst_n_sync`` late, the band unit runs on until the third ``clk`` edge after
+the assertion, after the synchronizer has already released. The shift-field
+slots and stream can then leave reset an edge before the band unit is reset
+and take a value of the band that the reset cut off. Unless the band unit's
+reset clears them again, every later band is one slot off. Only the
+corrected pixels show this, so the test also compares the output with the
+model's.
+
 Set-up
 ~~~~~~
 
@@ -612,36 +622,62 @@ Only a net change counts, so that a glitch inside the step in the zero-delay
 netlist is not taken for a moving input. Every injection prints a line that
 starts with ``rdc:`` and names the instance.
 
+The retiming of the band unit's reset (``u_record_reset_sync``, a
+``moco_reset_retime``) runs as RTL, where its first stage always takes the
+new value at once. In the pulse run the testbench makes it resolve late
+instead. A module bound into ``moco_reset_retime`` (``moco_rdc_late_stage``)
+forces ``stage1`` of that one instance to its old value, 1, from the
+assertion to the next falling ``clk`` edge, so that it takes 0 only at the
+second edge. This is what a first stage may do when its input falls 0.1 ns
+before the edge, through the clear-to-Q of the synchronizer and its bypass
+multiplexer or through metastability. The band unit then sees the reset
+just after the third edge, which the slots and stream, on ``rst_n_sync``
+alone, would take as their first edge out of reset.
+
 Stimulus and runs
 ~~~~~~~~~~~~~~~~~
 
-``model/rdc_case.py`` writes the stimulus and the expected records from the
-reference model into ``build/rdc/case``. Before the reset there is a CONFIG
-packet with ``record_en`` set, a TEMPLATE packet and one frame at full rate.
-After a ``rst_n`` there is a new template and a new frame of the same scene,
-moved otherwise. At power-up both resets are held low together for 16 ``clk``
-cycles. The testbench counts the records offered on ``rec_wr_valid`` between
-``u_field`` and ``u_record`` and asserts the reset 0.1 ns before the ``clk``
-edge of offer n, which moves the write pointer from n - 1 to n. ``rst_n`` is
-held for 8 ``clk`` cycles and ``rec_rst_n`` for 4 ``rec_clk`` cycles, and
-``rec_ready`` stays high.
+``model/rdc_case.py`` writes the stimulus, the expected output beats and the
+expected records from the reference model into ``build/rdc/case``. Before the
+reset there is a CONFIG packet with ``record_en`` set, a TEMPLATE packet and
+one frame at full rate. After a ``rst_n`` there is a new template and a new
+frame of the same scene, moved otherwise. At power-up both resets are held low
+together for 16 ``clk`` cycles. The testbench counts the records offered on
+``rec_wr_valid`` between ``u_field`` and ``u_record`` and asserts the reset
+0.1 ns before the ``clk`` edge of offer n, which moves the write pointer from
+n - 1 to n. ``rst_n`` is held for 8 ``clk`` cycles and ``rec_rst_n`` for 4
+``rec_clk`` cycles, and ``rec_ready`` and ``out_ready`` stay high. The pulse
+of ``rst_n_pulse`` lasts 0.05 ns and ends 0.05 ns before the edge, and the
+testbench treats the 8 ``clk`` cycles after its assertion as the reset.
+
+The pulse falls before offer 26, at step 18 of band 1 of the first frame.
+With the late first stage the band unit gives offers 27 and 28 at the next
+two edges, and offer 28 carries ``value_last``, band 1's last value, at the
+first edge at which ``rst_n_sync`` no longer holds the slots in reset. The
+timing is narrow. A pulse before offer 27 or 28 shows nothing, because the
+value then comes while ``rst_n_sync`` still holds the slots, and nor does
+one before offer 25, because the band unit has been reset before it gets to
+the value.
 
 .. table:: Runs
 
-   ================  ===========  =======  ================  ======================================
-   run               reset        offer    write pointer     notes
-   ================  ===========  =======  ================  ======================================
-   ``rst_n:8``       rst_n        8        7 to 8            band 0 of the first frame
-   ``rst_n:24``      rst_n        24       23 to 24          word 7 already holds record 8
-   ``rec_rst_n:8``   rec_rst_n    8        7 to 8            word 0 holds record 1
-   ``rec_rst_n:16``  rec_rst_n    16       15 to 16          every bit of the pointer moves
-   ================  ===========  =======  ================  ======================================
+   ====================  ===========  =======  ================  ==============================================
+   run                   reset        offer    write pointer     notes
+   ====================  ===========  =======  ================  ==============================================
+   ``rst_n:8``           rst_n        8        7 to 8            band 0 of the first frame
+   ``rst_n:24``          rst_n        24       23 to 24          word 7 already holds record 8
+   ``rst_n_pulse:26``    rst_n pulse  26       25 to 26          band 0 is in slot 0, band 1 ends at offer 28
+   ``rec_rst_n:8``       rec_rst_n    8        7 to 8            word 0 holds record 1
+   ``rec_rst_n:16``      rec_rst_n    16       15 to 16          every bit of the pointer moves
+   ====================  ===========  =======  ================  ==============================================
 
 Every run is made with seeds 1 and 2. Seed 2 makes the first stages on the
 ``clk`` side's path from ``rec_rst_n`` keep the old value, which is the latest
 that the ``clk`` side can see that reset. A band of records takes about 93,000
-cycles, so the check stops two whole bands after the reset. The rest of the
-frames is not checked.
+cycles, so the check stops two whole bands after the reset. After a ``rst_n``
+it also waits for output rows 0 to 64 of the new frame (4,160 beats), which
+the warp takes from the field of bands 0 and 1 alone. The rest of the frames
+is not checked.
 
 .. table:: Checks
 
@@ -659,14 +695,23 @@ frames is not checked.
                               from before the reset may follow in order up to ``rec_clk`` edge
                               6 after the assertion. Then come the 28 records of bands 0 and 1
                               of the new frame, in order, equal to the model's and free of x.
-                              The first reports the records offered before the release less
-                              those of them delivered (and less any drops already reported),
-                              up to 255
+                              The first reports the records offered before the release (for
+                              the pulse, in the 8 cycles after the assertion) less those of
+                              them delivered (and less any drops already reported), up to 255
    after ``rec_rst_n``        the first record was offered at or after the assertion. It
                               reports at least the offers from the fourth ``clk`` edge after
                               the assertion up to it and at most those from the first edge.
                               The records then follow in order, equal to the model's, with 0
                               dropped, to the end of the second whole band
+   output                     ``out_valid`` is never x, and every beat (``out_valid`` high,
+                              ``out_ready`` held high) equals the model's in ``out_data``,
+                              ``out_sof`` and ``out_eol``. Beats before a ``rst_n`` and every
+                              beat of a ``rec_rst_n`` run continue the first frame. From the
+                              assertion of a ``rst_n`` on, they are the new frame's from its
+                              first beat, at least up to the end of row 64
+   late first stage           in the pulse run, ``u_record_reset_sync.stage1`` holds 1 at the
+                              first edge and 0 after the second. An RTL with a
+                              ``moco_reset_retime`` but none of that name fails
    the run                    a missing case file or netlist, a time-out at 600,000 ``clk``
                               cycles or a run that ends without its verdict line fails
    =========================  ================================================================
@@ -686,7 +731,7 @@ Running the test
 ~~~~~~~~~~~~~~~~
 
 ``make rdc-sim`` synthesizes both units from the RTL files of ``design.json``
-and makes the eight runs one after the other, with the netlists, the case and
+and makes the ten runs one after the other, with the netlists, the case and
 a log a run (``<reset>_<offer>_seed<seed>.log``) in ``build/rdc``. It prints
 the verdict line of each run with its time, and fails if any run fails.
 ``RDC_SEEDS`` and ``RDC_RUNS`` select other seeds and runs.
@@ -694,8 +739,12 @@ the verdict line of each run with its time, and fails if any run fails.
 ``make rdc-sim-fails`` applies ``tests/cases/rdc_fault.patch`` to a copy of
 ``rtl/`` and ``design.json`` in ``build/rdc/fault`` and makes the same runs.
 Each must fail on an unknown FIFO register or a wrong record. The patch takes
-the retimed record reset out again, back to the RTL of release 1.3, so the
-target runs on a tree that holds the retimed reset.
+the retimed record reset out again, back to the RTL of release 1.3. The
+target then applies ``tests/cases/rdc_slot_fault.patch`` to another copy in
+``build/rdc/slot_fault``, which puts the slots and stream back on
+``rst_n_sync`` alone, and makes the pulse run with both seeds. It must fail
+on wrong output. Both patches are made against a tree whose slots and stream
+are reset by both resets, and the target runs only on such a tree.
 
 Results
 ~~~~~~~
@@ -705,32 +754,70 @@ loaded in part, with bits 3 to 0 of ``write_pointer`` and bit 3 of
 ``write_gray`` unknown, as in a split capture of 01111 and 01100.
 ``rec_valid`` then turns unknown and no record comes after the reset. After a
 ``rec_rst_n`` the drop count takes x in bit 0 and then in the others, and the
-first record after the reset reports an unknown number dropped. With the
-retimed record reset every run passes.
+first record after the reset reports an unknown number dropped. The pulse
+fails as ``rst_n:24`` does, with ``write_pointer[1:0]`` and ``write_gray[1]``
+unknown (25 to 26), while its output after the reset is right, because the
+band unit, slots and stream of that RTL share ``rst_n_sync``. With the retimed
+record reset every run passes.
 
 .. table:: Runs on both RTL versions, seed 1 (seed 2 where it differs)
 
-   ================  ==========================================  =============================================
-   run               release 1.3                                 retimed record reset
-   ================  ==========================================  =============================================
-   ``rst_n:8``       x into ``write_pointer[3:0]`` and           pass. 9 offered before the reset, 4 delivered,
-                     ``write_gray[3]``, x pulse from the word    the first record after reports 5 dropped
-                     clock gate, ``rec_valid`` x, time-out
-   ``rst_n:24``      the same, and word 7 (record 8) x           pass, 6 dropped (25 offered, 19 delivered)
-   ``rec_rst_n:8``   x into ``dropped[0]``, word 0 x, first      pass, 5 dropped within 4 to 7 (seed 2: 4)
-                     record after the reset ``Xx004877``
-   ``rec_rst_n:16``  the same, first record ``xx005075``         pass, 11 dropped within 10 to 13 (seed 2: 10)
-   ================  ==========================================  =============================================
+   ====================  ==========================================  =============================================
+   run                   release 1.3                                 retimed record reset
+   ====================  ==========================================  =============================================
+   ``rst_n:8``           x into ``write_pointer[3:0]`` and           pass. 9 offered before the reset, 4 delivered,
+                         ``write_gray[3]``, x pulse from the word    the first record after reports 5 dropped
+                         clock gate, ``rec_valid`` x, time-out
+   ``rst_n:24``          the same, and word 7 (record 8) x           pass, 6 dropped (25 offered, 19 delivered)
+   ``rst_n_pulse:26``    x into ``write_pointer[1:0]`` and           pass, 8 dropped (28 offered, 20 delivered)
+                         ``write_gray[1]``, ``rec_valid`` x,
+                         time-out
+   ``rec_rst_n:8``       x into ``dropped[0]``, word 0 x, first      pass, 5 dropped within 4 to 7 (seed 2: 4)
+                         record after the reset ``Xx004877``
+   ``rec_rst_n:16``      the same, first record ``xx005075``         pass, 11 dropped within 10 to 13 (seed 2: 10)
+   ====================  ==========================================  =============================================
 
-A run takes 5 to 14 s with the simulator on four threads, and ``make rdc-sim``
-takes 60 to 80 s with both syntheses. A run on the RTL of release 1.3 that
-loses its record port runs into the time-out, which is the longest.
+In every run on the retimed record reset the output beats equal the model's.
+After a ``rst_n`` there are exactly the 4,160 beats of rows 0 to 64 before
+the run ends, and in ``rst_n:24`` and the pulse run 2,112 beats (rows 0 to
+32) of the first frame come before the reset. The ``rec_rst_n`` runs compare
+4,293 and 6,340 beats of the first frame.
+
+With the slots and stream on ``rst_n_sync`` alone, the pulse run fails on
+its output, with both seeds, and every record is still right. The band unit
+gives band 1's last value at the slots' first edge out of reset, so band 0 of
+the new frame goes to slot 1 while the stream reads it from slot 0. Already
+the first beat after the reset is wrong, as are 4,275 of the 4,293
+compared::
+
+   moco_rdc_tb: FAIL output: output beat 0 after the reset (row 0 beat 0) is eol 0 sof 1 data 2b2b2b2b, the model's is eol 0 sof 1 data 312a2d2f (1940556.390 ns)
+   RDC FAIL reset=rst_n_pulse offer=26 cycles=389605 offers=56 delivered_before=20 late=3 after=28 first_dropped=8 expected=8 beats_before=2112 beats_after=4293 injections=10 x_clock=0 unknowns=0 record_errors=0 output_errors=4275 bench_errors=0
+
+A run takes 8 to 12 s with the simulator on four threads, and ``make rdc-sim``
+takes 100 to 110 s with both syntheses. A run on the RTL of release 1.3 that
+loses its record port runs into the time-out and takes 15 to 19 s.
+``make rdc-sim-fails`` takes about 3 minutes.
 
 The test does not cover everything. Only the two units run as netlists. The
 rest of the block is RTL, whose registers load normally at an edge through x
 and never take an unknown. Only the assertion is modelled, not the release, and only
-one reset a run. The runs cover four write positions, two seeds and two bands
-after each reset, with ``rec_ready`` high, so no FIFO-full drop meets a reset.
-The watched registers are found by name, and the testbench reads
-``rec_wr_valid`` inside ``moco`` by name too, so a renamed register or net
-makes the run fail rather than pass.
+one reset a run. The runs cover five write positions, two seeds and two bands
+after each reset, with ``rec_ready`` and ``out_ready`` high, so no FIFO-full
+drop or output stall meets a reset. Only one late first stage is tried, that
+of ``u_record_reset_sync`` in the pulse run, and the pulse's timing is chosen
+for it. The seeds do not change the pulse run. The watched registers are
+found by name, and the testbench reads ``rec_wr_valid`` inside ``moco`` by
+name too, so a renamed register or net makes the run fail rather than pass.
+A renamed retiming instance fails the pulse run. If ``moco_reset_retime``
+itself were renamed, the pulse would act alone and pass, but then the pulse
+run would pass on the slot fault too, and ``make rdc-sim-fails`` fails.
+
+The runs also report x pulses from four of the correlator's clock gates
+(``go_gate``, ``stage1_gate``, ``product_gate``, ``accumulate_gate``) at an
+``rst_n`` assertion, and x in the band unit's ``held_dy``, whose registers
+have no reset. The correlator is RTL here, so its registers behind those
+gates load normally, and the test judges none of them. No record or output
+beat after the reset was wrong in any passing run. A ``rec_rst_n`` with drops
+pending and a record written in the three ``clk`` edges after it loses those
+drops with the record (Tramore-MOCO specification, section "Resets and
+clocks"); no run has drops pending at a reset.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the stimulus and expected records of the reset-during-write simulation."""
+"""Writes the stimulus, expected output and expected records of the reset-during-write simulation."""
 
 import argparse
 import pathlib
@@ -51,13 +51,16 @@ def main():
         if len(sections) != 1:
             raise ValueError(f"{name}: the stimulus must not hold a reset")
         records = sections[0].records()
-        stim = [f"{op:02X}{word:08X}" for op, word in stimulus.words] + [f"{mm.OP_END:02X}00000000"]
-        rec = [f"{last:02X}{word:08X}" for last, word in records] + [f"{mm.OP_END:02X}00000000"]
+        ops, words = sections[0].out_beats()
+        end = [f"{mm.OP_END:02X}00000000"]
+        stim = [f"{op:02X}{word:08X}" for op, word in stimulus.words] + end
+        out = gc.hex_lines(ops.tolist(), words.tolist()) + end
+        rec = [f"{last:02X}{word:08X}" for last, word in records] + end
         folder = args.folder / name
         folder.mkdir(parents=True, exist_ok=True)
-        for file, lines in (("stim.hex", stim), ("exp_rec.hex", rec)):
+        for file, lines in (("stim.hex", stim), ("exp_out.hex", out), ("exp_rec.hex", rec)):
             (folder / file).write_text("\n".join([HEADER] + lines) + "\n")
-        print(f"{name}: {len(stimulus.words)} stimulus words, {len(records)} records")
+        print(f"{name}: {len(stimulus.words)} stimulus words, {len(ops)} output beats, {len(records)} records")
     return 0
 
 

@@ -7,13 +7,19 @@ module moco_rdc_tb;
   localparam real RecPeriodNs = 20.0;
   localparam real RecPhaseNs = 3.1;
   localparam real AheadNs = 0.1;
+  localparam real PulseNs = 0.05;
   localparam int PowerUpCycles = 16;
   localparam int ResetCycles = 8;
   localparam int RecResetCycles = 4;
   localparam int StimWords = 1 << 15;
   localparam int RecWords = 1 << 8;
+  localparam int OutWords = 1 << 15;
   localparam int BandRecords = 14;
   localparam int BandsChecked = 2;
+  localparam int RowBeats = 64;
+
+  // The warp takes output rows 0 to 64 from the field of bands 0 and 1 alone.
+  localparam int RowsChecked = 65;
   localparam longint CycleLimit = 600000;
   localparam int DrainCycles = 64;
   localparam int MaxReports = 20;
@@ -87,14 +93,19 @@ module moco_rdc_tb;
   string reset_name;
   int offer_number;
   bit pixel_reset;
+  bit pulse;
 
   // case files
   logic [39:0] stim_before [StimWords];
   logic [39:0] stim_after [StimWords];
   logic [39:0] rec_before [RecWords];
   logic [39:0] rec_after [RecWords];
+  logic [39:0] out_before [OutWords];
+  logic [39:0] out_after [OutWords];
   int before_records;
   int after_records;
+  int before_beats;
+  int after_beats;
 
   // run state
   longint cycle;
@@ -102,8 +113,10 @@ module moco_rdc_tb;
   bit asserted;
   bit released;
   bit done;
+  bit rows_done;
   bit run_over;
   int record_errors;
+  int output_errors;
   int bench_errors;
 
   // records offered to the FIFO, as {rec_wr_last, rec_wr_data}, with their clk edge
@@ -127,6 +140,17 @@ module moco_rdc_tb;
   int first_dropped = -1;
   string first_bounds = "none";
 
+  // output port
+  bit out_unknown;
+  int compared_before;
+  int compared_after;
+
+  // late first stage of the band unit's reset, see moco_rdc_late_stage
+  bit late_stage_armed;
+  int retime_instances;
+  bit late_stage_found;
+  bit late_stage_applied;
+
   // clocks
   initial begin
     clk = 1'b0;
@@ -144,6 +168,12 @@ module moco_rdc_tb;
     record_errors++;
     if (record_errors <= MaxReports)
       $display("moco_rdc_tb: FAIL record: %s (%0.3f ns)", message, $realtime);
+  endfunction
+
+  function automatic void output_error(string message);
+    output_errors++;
+    if (output_errors <= MaxReports)
+      $display("moco_rdc_tb: FAIL output: %s (%0.3f ns)", message, $realtime);
   endfunction
 
   function automatic void bench_error(string message);
@@ -187,6 +217,19 @@ module moco_rdc_tb;
     return 0;
   endfunction
 
+  function automatic int beats_in(ref logic [39:0] words [OutWords], input string path);
+    for (int i = 0; i < OutWords; i++) begin
+      if (words[i][39:32] == OpEnd)
+        return i;
+      if (words[i][39:32] > 8'h03 || $isunknown(words[i])) begin
+        bench_error($sformatf("%s word %0d is neither an output beat nor the end", path, i));
+        return 0;
+      end
+    end
+    bench_error($sformatf("%s has no end word", path));
+    return 0;
+  endfunction
+
   function automatic bit stim_complete(ref logic [39:0] words [StimWords], input string path);
     for (int i = 0; i < StimWords; i++) begin
       if ($isunknown(words[i]))
@@ -199,25 +242,28 @@ module moco_rdc_tb;
   endfunction
 
   function automatic bit load_case();
-    string paths [4];
+    string paths [6];
     if (!$value$plusargs("case=%s", case_folder))
       case_folder = "build/rdc/case";
     if (!$value$plusargs("reset=%s", reset_name))
       reset_name = "rst_n";
     if (!$value$plusargs("offer=%d", offer_number))
       offer_number = 8;
-    if (reset_name != "rst_n" && reset_name != "rec_rst_n") begin
-      bench_error($sformatf("+reset=%s is neither rst_n nor rec_rst_n", reset_name));
+    if (reset_name != "rst_n" && reset_name != "rec_rst_n" && reset_name != "rst_n_pulse") begin
+      bench_error($sformatf("+reset=%s is none of rst_n, rst_n_pulse and rec_rst_n", reset_name));
       return 1'b0;
     end
     if (offer_number < 1 || offer_number > 2 * BandRecords) begin
       bench_error($sformatf("+offer=%0d lies outside the first two bands", offer_number));
       return 1'b0;
     end
-    pixel_reset = reset_name == "rst_n";
+    pulse = reset_name == "rst_n_pulse";
+    pixel_reset = reset_name != "rec_rst_n";
+    rows_done = !pixel_reset;
 
     paths = '{{case_folder, "/before/stim.hex"}, {case_folder, "/before/exp_rec.hex"},
-              {case_folder, "/after/stim.hex"}, {case_folder, "/after/exp_rec.hex"}};
+              {case_folder, "/after/stim.hex"}, {case_folder, "/after/exp_rec.hex"},
+              {case_folder, "/before/exp_out.hex"}, {case_folder, "/after/exp_out.hex"}};
     foreach (paths[i]) begin
       if (!file_exists(paths[i])) begin
         bench_error($sformatf("no case file %s", paths[i]));
@@ -232,14 +278,23 @@ module moco_rdc_tb;
       rec_before[i] = 'x;
       rec_after[i] = 'x;
     end
+    foreach (out_before[i]) begin
+      out_before[i] = 'x;
+      out_after[i] = 'x;
+    end
     $readmemh(paths[0], stim_before);
     $readmemh(paths[1], rec_before);
     $readmemh(paths[2], stim_after);
     $readmemh(paths[3], rec_after);
+    $readmemh(paths[4], out_before);
+    $readmemh(paths[5], out_after);
     before_records = records_in(rec_before, paths[1]);
     after_records = records_in(rec_after, paths[3]);
+    before_beats = beats_in(out_before, paths[4]);
+    after_beats = beats_in(out_after, paths[5]);
     return stim_complete(stim_before, paths[0]) && stim_complete(stim_after, paths[2]) &&
-           before_records >= 3 * BandRecords && after_records >= BandsChecked * BandRecords;
+           before_records >= 3 * BandRecords && after_records >= BandsChecked * BandRecords &&
+           after_beats >= RowsChecked * RowBeats;
   endfunction
 
   // stimulus
@@ -308,6 +363,7 @@ module moco_rdc_tb;
 
   // The reset falls AheadNs before the clk edge of the chosen offer. A
   // rec_clk edge in the same time step would make the injection rule blind.
+  // A pulse rises again PulseNs later, still before that edge.
   initial begin : assertion
     real since;
     real half;
@@ -334,12 +390,19 @@ module moco_rdc_tb;
     else
       rec_rst_n = 1'b0;
     asserted = 1'b1;
+    late_stage_armed = pulse;
     $display("moco_rdc_tb: %s asserted at %0.3f ns, %0.1f ns before the clk edge of offer %0d (write pointer %0d to %0d)",
              reset_name, $realtime, AheadNs, offer_number, (offer_number - 1) % 32, offer_number % 32);
     if (port_valid_at)
       $display("moco_rdc_tb: record on the port at the assertion: %s", describe(port_word_at));
 
-    if (pixel_reset) begin
+    if (pulse) begin
+      #(PulseNs);
+      rst_n = 1'b1;
+      $display("moco_rdc_tb: rst_n high again at %0.3f ns, before the clk edge", $realtime);
+      repeat (ResetCycles) @(negedge clk);
+      before_offers = offer_word.size();
+    end else if (pixel_reset) begin
       repeat (ResetCycles) @(negedge clk);
       before_offers = offer_word.size();
       rst_n = 1'b1;
@@ -350,6 +413,51 @@ module moco_rdc_tb;
     released = 1'b1;
     $display("moco_rdc_tb: %s released at %0.3f ns, %0d records offered so far", reset_name, $realtime, offer_word.size());
   end
+
+  // output port, always ready
+  always @(posedge clk) begin
+    if (powered && !run_over) begin
+      if ($isunknown(out_valid)) begin
+        if (!out_unknown)
+          output_error("out_valid is unknown");
+        out_unknown = 1'b1;
+      end else begin
+        out_unknown = 1'b0;
+        if (out_valid)
+          take_beat({out_eol, out_sof, out_data});
+      end
+    end
+  end
+
+  // Beats from the assertion of a rst_n on are those of the new frame, from
+  // its first. Every other beat continues the frame of before.
+  function automatic void take_beat(logic [33:0] beat);
+    bit after;
+    int index;
+    int count;
+    logic [39:0] expected;
+
+    after = pixel_reset && asserted;
+    index = after ? compared_after : compared_before;
+    count = after ? after_beats : before_beats;
+    expected = after ? out_after[index] : out_before[index];
+    if (index >= count)
+      output_error($sformatf("output beat %0d %s the reset is past the model's %0d", index,
+                             after ? "after" : "before", count));
+    else if (beat !== expected[33:0])
+      output_error($sformatf("output beat %0d %s the reset (row %0d beat %0d) is eol %b sof %b data %h, the model's is eol %b sof %b data %h",
+                             index, after ? "after" : "before", index / RowBeats, index % RowBeats, beat[33], beat[32],
+                             beat[31:0], expected[33], expected[32], expected[31:0]));
+    if (after) begin
+      compared_after++;
+      if (compared_after == RowsChecked * RowBeats) begin
+        $display("moco_rdc_tb: output rows 0 to %0d after the reset compared", RowsChecked - 1);
+        rows_done = 1'b1;
+      end
+    end else begin
+      compared_before++;
+    end
+  endfunction
 
   // offers, on the net between the shift-field and record units
   always @(posedge clk) begin
@@ -378,8 +486,8 @@ module moco_rdc_tb;
       end
     end
     if (cycle > CycleLimit && !run_over) begin
-      bench_error($sformatf("time-out after %0d clk cycles: %0d records offered, %0d delivered before and %0d after the reset",
-                            cycle, offer_word.size(), delivered_before, delivered_after));
+      bench_error($sformatf("time-out after %0d clk cycles: %0d records offered, %0d delivered before and %0d after the reset, %0d output beats after it",
+                            cycle, offer_word.size(), delivered_before, delivered_after, compared_after));
       finish_run();
     end
   end
@@ -534,7 +642,7 @@ module moco_rdc_tb;
 
   // end of the run
   initial begin : drain
-    wait (done);
+    wait (done && rows_done);
     repeat (DrainCycles) @(negedge rec_clk);
     finish_run();
   end
@@ -552,17 +660,62 @@ module moco_rdc_tb;
       bench_error($sformatf("%s was never asserted: offer %0d did not come", reset_name, offer_number));
     if (!done && bench_errors == 0)
       bench_error("the run ended before the records it checks came out");
+    if (!rows_done && bench_errors == 0)
+      bench_error("the run ended before the output rows it checks came out");
+    if (pulse && retime_instances > 0 && !late_stage_found)
+      bench_error("the RTL has a moco_reset_retime, but none named u_record_reset_sync to resolve late");
+    if (pulse && late_stage_found && asserted && !late_stage_applied)
+      bench_error("u_record_reset_sync.stage1 did not keep its old value for one edge and then fall");
+    if (pulse && retime_instances == 0)
+      $display("moco_rdc_tb: the RTL has no moco_reset_retime, so the pulse acts alone");
 
     $display("moco_rdc_tb: watched registers: %0d write_pointer, %0d write_gray, %0d dropped, %0d fifo_word",
              moco_rdc_pkg::watched[0], moco_rdc_pkg::watched[1], moco_rdc_pkg::watched[2], moco_rdc_pkg::watched[3]);
-    failures = record_errors + bench_errors + moco_rdc_pkg::unknowns;
-    $display("%s reset=%s offer=%0d cycles=%0d offers=%0d delivered_before=%0d late=%0d after=%0d first_dropped=%0d expected=%s injections=%0d x_clock=%0d unknowns=%0d record_errors=%0d bench_errors=%0d",
+    failures = record_errors + output_errors + bench_errors + moco_rdc_pkg::unknowns;
+    $display("%s reset=%s offer=%0d cycles=%0d offers=%0d delivered_before=%0d late=%0d after=%0d first_dropped=%0d expected=%s beats_before=%0d beats_after=%0d injections=%0d x_clock=%0d unknowns=%0d record_errors=%0d output_errors=%0d bench_errors=%0d",
              (failures == 0) ? "RDC PASS" : "RDC FAIL", reset_name, offer_number, cycle, offer_word.size(),
-             delivered_before, late_before, delivered_after, first_dropped, first_bounds, moco_rdc_pkg::injections, moco_rdc_pkg::clock_captures,
-             moco_rdc_pkg::unknowns, record_errors, bench_errors);
+             delivered_before, late_before, delivered_after, first_dropped, first_bounds, compared_before, compared_after,
+             moco_rdc_pkg::injections, moco_rdc_pkg::clock_captures, moco_rdc_pkg::unknowns, record_errors, output_errors,
+             bench_errors);
     if (failures != 0)
       $fatal(1, "moco_rdc_tb: %s at offer %0d failed", reset_name, offer_number);
     $finish;
   endfunction
 
 endmodule
+
+// rst_n_sync falls after the synchronizer's clear-to-Q and bypass
+// multiplexer, so when rst_n falls just before a clk edge the retiming's
+// first stage can miss the edge or go metastable and keep its old value.
+// The RTL stage takes the new value at once, so in a rst_n_pulse run the
+// stage1 of u_record_reset_sync is forced to its old value from the
+// assertion to the next falling edge. The module is bound into every RTL
+// moco_reset_retime and acts only in that instance.
+module moco_rdc_late_stage;
+
+  localparam string Target = "moco_rdc_tb.dut.u_record_reset_sync.late_stage";
+
+  logic kept;
+
+  initial begin
+    moco_rdc_tb.retime_instances++;
+    if ($sformatf("%m") == Target) begin
+      moco_rdc_tb.late_stage_found = 1'b1;
+      wait (moco_rdc_tb.late_stage_armed);
+      kept = moco_reset_retime.stage1;
+      force moco_reset_retime.stage1 = kept;
+      @(posedge moco_reset_retime.clk);
+      @(negedge moco_reset_retime.clk);
+      release moco_reset_retime.stage1;
+      $display("rdc: u_record_reset_sync.stage1 kept %b at the clk edge after the assertion, input %b at %0.3f ns",
+               kept, moco_reset_retime.rst_n, $realtime);
+
+      // the new value at the next edge
+      @(negedge moco_reset_retime.clk);
+      moco_rdc_tb.late_stage_applied = kept === 1'b1 && moco_reset_retime.stage1 === 1'b0;
+    end
+  end
+
+endmodule
+
+bind moco_reset_retime moco_rdc_late_stage late_stage ();
