@@ -390,6 +390,109 @@ foreach inst [$block getInsts] {
 }
 puts "eco: srams_fed_again $sram_refed"
 
+# Group balance after the SRAM feeds
+# An SRAM fed from another net takes its clock buffer and stub off the old
+# net, whose other registers then come earlier: on the layout of the retimed
+# record reset, groups on such a net came 0.19 to 0.23 ns ahead of the median
+# at sign-off, and the register skew reached 0.36 ns against the aim of 0.30. A group (the
+# registers of one leaf driver) whose mean lies more than eco_group_window
+# ahead of the median on the timer gets the buffer of eco_group_pads in front
+# of its leaf driver that brings it nearest the median. Late groups are left,
+# because most are clock gates, which no change here speeds up. The median
+# is taken on every eco_group_sample-th register.
+set eco_group_sample 10
+set eco_group_window 0.09
+set eco_group_pads {sg13g2_buf_2 sg13g2_buf_4}
+set groups [dict create]
+dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  dict lappend groups [[[[$iterm getNet] getFirstOutput] getInst] getName] [get_full_name $pin]
+}
+set all_pins [concat {*}[dict values $groups]]
+set sampled {}
+for {set i 0} {$i < [llength $all_pins]} {incr i $eco_group_sample} {
+  lappend sampled [arrival_at [lindex $all_pins $i]]
+}
+set sampled [lsort -real $sampled]
+set group_aim [lindex $sampled [expr {[llength $sampled] / 2}]]
+proc leaf_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input A or CLK"
+}
+proc group_pad {driver master} {
+  global block
+  set inst [$block findInst $driver]
+  set input [leaf_input $inst]
+  set feed [$input getNet]
+  set name "${driver}_eco_group"
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  set held_net [$feed isDoNotTouch]
+  set held_inst [$inst isDoNotTouch]
+  $feed setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $input disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm X] connect $net
+  [$pad findITerm VDD] connect [$block findNet VDD]
+  [$pad findITerm VSS] connect [$block findNet VSS]
+  $input connect $net
+  $feed setDoNotTouch $held_net
+  $inst setDoNotTouch $held_inst
+  $pad setLocation {*}[$inst getLocation]
+  $pad setPlacementStatus PLACED
+  return $name
+}
+proc group_unpad {driver name} {
+  global block
+  set inst [$block findInst $driver]
+  set pad [$block findInst $name]
+  set input [leaf_input $inst]
+  set net [$input getNet]
+  set feed [[$pad findITerm A] getNet]
+  set held_net [$feed isDoNotTouch]
+  set held_inst [$inst isDoNotTouch]
+  $feed setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $feed
+  $feed setDoNotTouch $held_net
+  $inst setDoNotTouch $held_inst
+}
+set groups_padded 0
+set earliest {}
+dict for {driver group_pins} $groups {
+  set mean [sample_mean $group_pins]
+  lappend earliest [list $driver [expr {$mean - $group_aim}]]
+  if {$group_aim - $mean <= $eco_group_window} continue
+  set best ""
+  set best_miss [expr {$group_aim - $mean}]
+  foreach master $eco_group_pads {
+    set name [group_pad $driver $master]
+    set miss [expr {abs([sample_mean $group_pins] - $group_aim)}]
+    group_unpad $driver $name
+    if {$miss < $best_miss - 0.005} {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} continue
+  group_pad $driver $best
+  incr groups_padded
+  puts [format "eco group %s (%d registers) %+.3f ns from the median, %s in front, now %+.3f ns" \
+    $driver [llength $group_pins] [expr {$mean - $group_aim}] $best [expr {[sample_mean $group_pins] - $group_aim}]]
+}
+puts "eco group aim [format %.3f $group_aim], earliest: [lrange [lsort -real -index 1 $earliest] 0 5]"
+puts "eco: groups_padded $groups_padded"
+
 # placement of new and resized cells
 # Cells that kept their master are locked, so that legalization moves only
 # the new ones and those that repair made larger.
