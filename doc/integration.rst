@@ -175,8 +175,10 @@ carry the insertion delay in their arcs.
 ``rst_n`` and ``rec_rst_n`` are asserted asynchronously and released through
 two-stage synchronizers inside the block, so they need no timing at the
 chip level beyond a release within one period of its clock (9.7 ns bound).
-At power-up, both resets must be asserted together across at least three
-``clk`` edges. The record FIFO's drop count has no reset of its own and is
+The shift-field band unit and the record FIFO's write side see a reset two
+or three ``clk`` edges after its assertion, so ``clk`` must run while a reset
+is asserted. At power-up, both resets must be asserted together across at
+least three ``clk`` edges. The record FIFO's drop count has no reset of its own and is
 cleared only while both sides of the block are in reset. Without that, the
 first record after power-up can report drops that never happened.
 

@@ -508,9 +508,11 @@ synchronizer whose bypass was removed, the test-mode reset of
 Mutants
 ~~~~~~~
 
-The sign-off's mutant check (``--only bench,mutants``) catches 26 of the 30
-mutants drawn over all modules (at least 26 needed) and 15 of the 20 drawn in
-control logic (at least 14). Three survivors of the earlier runs are caught by
+The sign-off's mutant check catches 27 of the 30 mutants drawn over all
+modules (at least 26 needed), one of them, ``slot_write[0]`` of the slots
+stuck at 1, by a hang of the bench, and 16 of the 20 drawn in control logic
+(at least 14), in release 1.4's sign-off. The check set aside the lost reset
+of ``complete_busy`` in the binning unit and drew another in its place. Three survivors of the earlier runs are caught by
 stimuli made for them: the rounding pattern in ``resets`` catches a mutant
 of the peak unit's remainder test, the frame of ``backpressure`` that ends
 inside a row catches an inverted bit of the binning unit's pair-sum line on
@@ -537,10 +539,6 @@ output, for these reasons:
    write-queue slot                               field's gradient limit is enforced inside the block, and
                                                   the schedule model stays at two words for every field it
                                                   swept up to that limit, as does every run here
-   moco_reset_sync.sv:26, select of the bypass    it delays by two ``clk`` edges, in test mode only, the
-   in the record unit's ``rst_n`` synchronizer    release of the record write side. The same ``rst_n``
-                                                  resets the pixel path, whose first record comes thousands
-                                                  of cycles later
    moco_input.sv:348, band-buffer rule without    the row-buffer rule is the tighter one. Any row it admits
    its ``!= 0`` term                              leaves at least one binned row of band-buffer margin, since
                                                   the warp's oldest row never passes the correlator's next

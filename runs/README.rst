@@ -131,6 +131,15 @@ Runs
      - 31 congested cells of the routing grid after global routing (release 1.2's routing)
      - 0 (sign-off DRC, main and extra rules, both)
      - 2,985,257 (frozen, unchanged)
+   * - release 1.4: the record reset retimed, both layouts laid out again, make signoff SIGNOFF_ARGS=--release on the working build, SIGNOFF PASS for both layouts (release-1.4-runs.rst, signoff-1.4.rst)
+     - ec296c0
+     - full sign-off of both layouts, filled GDS
+     - +1.262 (frozen), +0.928 (ECO); with the fill as grounded metal +1.219, +0.889
+     - 0
+     - +0.065 (frozen), +0.050 (ECO); with the fill +0.076, +0.046
+     - not read for this run
+     - 0 (sign-off DRC, main rules, both)
+     - 2,985,645 (frozen: 1,101,764 of cells and 1,883,882 of SRAMs)
 
 Records: ``lanes-survey.rst`` (the choice of ``LANES``), ``rowbuf-schedule.rst``
 (the row-buffer port model), ``first-placement.rst``, ``clock-tree.rst`` (the
@@ -160,7 +169,11 @@ failed ones too: the fill's passes and spacings, the clearance of clock
 wires, the bound on the fill's capacitance, the ECO's SRAM feeds),
 ``signoff-1.3.rst`` (the release 1.3 sign-off runs, the density runs and the
 plain runs) and ``density-1.3.rst`` (density by layer and fill by layer of
-both filled layouts, from ``density_table.py``). ``moco_layout.png``, the
+both filled layouts, from ``density_table.py``). Release 1.4: ``release-1.4-runs.rst`` (the fault of the record FIFO, its
+test and the review's cases, and the layout runs that changed the flow, failed
+ones too), ``signoff-1.4.rst`` (the release 1.4 sign-off runs) and
+``density-1.4.rst`` (density by layer and fill by layer of both filled
+layouts). ``moco_layout.png``, the
 README's picture, is the routed frozen layout at 6 um a pixel (``make image
 IMAGE_DEF=build/moco/6_final.def IMAGE_PNG=runs/moco_layout.png
 IMAGE_RESOLUTION=6.0``).

@@ -6,6 +6,69 @@ figures against the specification's targets; this document keeps the
 comparison of the releases and their histories. Every figure names the run
 that made it; the run records are in `runs/`.
 
+## Release 1.4
+
+**Release 1.4** is commit ec296c0. It mends a reset-domain crossing of the
+record FIFO and lays out both databases again, so the frozen database, its
+fingerprints and the ECO's are new; the outline, pins, keep-out, macro
+places and pin orders are release 1.3's. To rebuild it: check out commit
+ec296c0 and run `make signoff` from an empty build folder.
+
+What changed, from the specification's section "Resets and clocks" and the
+design review's section "Release 1.4 review":
+
+- The shift-field band unit and the record FIFO's write side take `rst_n`
+  and `rec_rst_n` through two more `clk` stages (`moco_reset_retime`), so an
+  assertion reaches them only just after a `clk` edge. In release 1.3 an
+  assertion between edges could split the loads of the FIFO's write
+  pointers, words and drop count, which the reset leaves alone, and send
+  stale records with wrong drop counts after the reset.
+- The shift-field slots and stream are reset by both `rst_n_sync` and the
+  retimed reset, so that after an `rst_n` pulse shorter than a `clk` period
+  they cannot keep a value of the band that the reset cut off.
+- A new four-state test, `make rdc-sim` (in `make signoff` and CI), runs the
+  record and band units as netlists on cell models in which a register
+  whose input moves at the assertion takes x; `make rdc-sim-fails` shows it
+  failing on release 1.3's RTL and on the slots' old reset.
+- The flow: the clock trim and the ECO skip a tap that feeds only SRAM
+  clock buffers; slew is repaired with 12% of the limit spare on the routed
+  extraction in the trim and the ECO; the ECO pads groups that its SRAM
+  feeds leave more than 0.09 ns early.
+- The documents state `pix_ready`'s one-cycle holds, the 17 records that
+  wait with `rec_ready` low, the band of an error near a band's ready point,
+  the band overhead of at most 100 cycles, and that power-up needs both
+  resets together across three `clk` edges.
+
+Release 1.4's sign-off (`runs/signoff-1.4.rst`) is one `make signoff
+SIGNOFF_ARGS=--release` at commit ec296c0 on the working build of that
+commit, whose layout stages make did not redo, from 09:01 to 10:34 on
+2026-12-25 (1 hour 33 minutes, at most 12.0 GB in one process). It gave
+`SIGNOFF PASS moco`, 31 checks, and `SIGNOFF PASS moco_eco`, 32 checks, and
+every project script passed on both layouts, the ten runs of `make
+rdc-sim` among them. On the same build, the density configurations left
+only TopMetal2's minimum open on each layout. The kit's extra DRC rules
+were not run on release 1.4's GDS. CI from a fresh clone of ec296c0 with an
+empty HOME passed in 16 minutes 33 s.
+
+| figure | release 1.3 (33e5a1a) | release 1.4 (ec296c0) | release 1.4, fill as grounded metal | aim |
+|---|---|---|---|---|
+| setup / hold WNS, function mode, frozen | +0.683 / +0.058 ns | +1.262 / +0.065 ns | +1.219 / +0.076 ns | >= 0 |
+| setup WNS, shift mode, frozen | +2.210 ns | +3.332 ns | +3.157 ns | >= 0 |
+| setup / hold WNS, ECO | +0.457 / +0.061 ns | +0.928 / +0.050 ns | +0.889 / +0.046 ns | >= 0 |
+| register skew, frozen / ECO | 0.192 / 0.259 ns | 0.190 / 0.269 ns | 0.201 / 0.283 ns | at most 0.25 / 0.30 ns |
+| `clk` mean insertion delay, frozen / ECO | 2.315 / 2.661 ns | 2.249 / 2.730 ns | 2.281 / 2.772 ns | at most 2.5 ns frozen |
+| power at the workload, frozen / ECO | 24.46 / 24.21 mW | 24.41 / 24.24 mW | 24.50 / 24.33 mW | at most 24.75 mW |
+| SRAM leads, frozen / ECO | 1.010 to 1.045 / 0.987 to 1.062 ns | 1.035 to 1.074 / 0.966 to 1.041 ns | 1.051 to 1.096 / 0.984 to 1.057 ns | 0.95 to 1.10 ns |
+| hold cells, frozen / added by the ECO | 171 / 69 | 187 / 25 | no cell added | at most 500 / 200 |
+| routed / synthesized cells | 53,771 / 41,454 | 53,762 / 41,649 | | at most 54,115 / 42,000 |
+| `clk` levels, drive-1 cells above the leaves | 12 to 18 (ECO 12 to 19), 0 | 12 to 17 (ECO 13 to 18), 0 | | at most 25, none |
+| ECO: SRAMs fed again, groups padded | 6, 0 | 8, 21 | | |
+| wire capacitance, typical corner, frozen | 501.3 pF | 488.8 pF | 512.4 pF | |
+
+The runs that decided release 1.4, failed ones too, are in
+`runs/release-1.4-runs.rst`; the sign-off runs in `runs/signoff-1.4.rst`.
+
+
 ## Release 1.3
 
 **Release 1.3** is commit 33e5a1a. It fills both layouts and holds them to
